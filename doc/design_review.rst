@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan went through two reviews before design work, each working
+concrete cases through it. Every finding below held for the plan as it
+stood and was fixed in the specification. The last
+column names the test or run that covers it. Where that test has not run
+yet on the integrated design, the README's list of open items says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - main tap in column 9 of 12: back-substitution forces h1 to h3 to 0, so every burst gets the channel [1, 0, 0, 0]
+     - main-tap symbol is the last row element, ``R[N-1][N-1]`` is the residual
+     - model test against a floating-point constrained least-squares solution; workload run
+   * - R2
+     - high
+     - core reset after transfer 150 of 312: the rest of the burst is taken as a new, partial burst with stale buffer data
+     - after a core reset the stream discards up to the next ``tlast``; bursts outside 300 to 512 transfers are dropped and counted
+     - testbench runs ``core_reset`` and ``lengths``
+   * - R3
+     - high
+     - ``axi_rst_n`` falls 50 ps before the edge that copies the configuration, which is then torn
+     - reset synchronizer output asserted on clock edges only, used by every flop that crosses
+     - sign-off crossings check with the resets listed; testbench runs ``core_reset``, ``axi_reset``
+   * - R4
+     - high
+     - outline sized from the die L, so utilization over the L core is 54.8%
+     - outline solved for 53% over the L core: ``(W-20)(H-20) - 0.35W x 0.45H``
+     - floorplan check in CI at RTL freeze
+   * - R5
+     - medium
+     - a one-cycle burst-done pulse on a shared edge is never seen by ``axi_clk``; a two-cycle AXI strobe acts twice
+     - events cross as toggles compared with a last-seen copy
+     - testbench run ``irq`` at both ``axi_clk`` phases
+   * - R6
+     - medium
+     - configuration copied at the start of the next burst's input reaches the running burst
+     - configuration and slot copied into the bank's descriptor at the burst's ``tlast``
+     - testbench run ``config``
+   * - R7
+     - medium
+     - a status read a few cycles before an update has no expected value in an untimed model
+     - the model is compared only on untimed results; status is checked by rules; the outcome of each collision is specified
+     - testbench run ``regs``; interface document, section Requests that meet
+   * - R8
+     - medium
+     - -32768 derotated at ``m mod 4 = 1`` wraps to -32768; a 26-term correlation saturates 16 bits and flattens the peak
+     - saturating derotation; correlations shifted right by 5 with rounding half to even
+     - testbench run ``edges``; model test
+   * - R9
+     - medium
+     - shift 0 lets R reach 394,579; diagonal load 0 with a zero burst gives 1/0
+     - shift at least 3 (training) and 4 (blind), load at least 1, clamped writes, zero diagonal gives a saturated reciprocal and the ``zero_diag`` bit
+     - testbench runs ``regs`` and ``edges``
+   * - R10
+     - medium
+     - four rotator and eight boundary multipliers exceed the cell estimate
+     - boundary shares four multipliers over its 12 stages; filter and back-substitution use the rotator's multipliers
+     - cell count per unit at the first synthesis
+   * - R11
+     - medium
+     - 1,160 multiply-accumulates per filter pass on one multiplier take 1,325 cycles
+     - filter on the rotator's four multipliers
+     - ``FIGURE burst_cycles`` of the workload run
+   * - S1
+     - high
+     - a reset asserted asynchronously drops ``s_axis_tready`` inside the front end's setup window, and tears a register write that the core then copies
+     - every flop, port handshakes included, takes a reset asserted and released on clock edges; clocks run during reset and a pulse lasts four cycles
+     - testbench runs ``core_reset``, ``axi_reset``; sign-off crossings check
+   * - S2
+     - high
+     - after one burst only ``axi_rst_n`` is pulsed, the last-seen copy resets to 0 against a toggle of 1, and a phantom done event appears
+     - the last-seen copy loads the toggle while either domain is in reset; there is no command from the AXI side to the core
+     - testbench runs ``core_reset``, ``axi_reset``
+   * - S3
+     - medium
+     - ``axi_clk`` arriving 150 ps after ``core_clk`` breaks hold on a crossing that block sign-off passed
+     - a clock-pin skew of up to 100 ps is added to the setup and hold uncertainty of every crossing, and stated as a chip limit
+     - SDC of both modes; integration notes
+   * - S4
+     - medium
+     - lag 63 makes the last blind rows read addresses 156 to 210, which hold an older burst
+     - lag 0 is buffer address 0; reads at or beyond the burst's length give 0
+     - model and testbench case ``edges`` (lag 63)
+
+R10 differs from the plan, which asked for two or three boundary
+multipliers. With the stage plan of the specification, three multipliers
+forbid start distances of 2, 4, 6 and 10 cycles, and no modulo schedule
+exists for T = 1 (period 32). Four multipliers forbid only 4 and 10, and the
+schedule fits at all three sizes.

@@ -1,0 +1,169 @@
+``saic_eq`` interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``saic_eq``, fully enough to verify the block from outside. Formats and the
+processing itself are in the document SAIC burst equalizer ``saic_eq``:
+specification.
+
+Ports
+-----
+
+=====================  =====  ======  ========  ==========================================
+port                   dir    width   clock     function
+=====================  =====  ======  ========  ==========================================
+``core_clk``           in     1                 core clock, 143 MHz
+``axi_clk``            in     1                 register clock, ``core_clk`` / 2
+``core_rst_n``         in     1       async     core domain reset, active low
+``axi_rst_n``          in     1       async     register domain reset, active low
+``s_axis_tdata``       in     32      core      sample: I in 15:0, Q in 31:16
+``s_axis_tuser``       in     6       core      slot in 2:0, training code in 5:3
+``s_axis_tvalid``      in     1       core
+``s_axis_tready``      out    1       core
+``s_axis_tlast``       in     1       core      last transfer of a burst
+``m_axis_tdata``       out    32      core      four soft values, first in 7:0
+``m_axis_tuser``       out    3       core      slot of the burst
+``m_axis_tvalid``      out    1       core
+``m_axis_tready``      in     1       core
+``m_axis_tlast``       out    1       core      29th word of a packet
+``s_axil_awaddr``      in     8       axi       byte address
+``s_axil_awvalid``     in     1       axi
+``s_axil_awready``     out    1       axi
+``s_axil_wdata``       in     32      axi
+``s_axil_wstrb``       in     4       axi
+``s_axil_wvalid``      in     1       axi
+``s_axil_wready``      out    1       axi
+``s_axil_bresp``       out    2       axi       always OKAY
+``s_axil_bvalid``      out    1       axi
+``s_axil_bready``      in     1       axi
+``s_axil_araddr``      in     8       axi       byte address
+``s_axil_arvalid``     in     1       axi
+``s_axil_arready``     out    1       axi
+``s_axil_rdata``       out    32      axi
+``s_axil_rresp``       out    2       axi       always OKAY
+``s_axil_rvalid``      out    1       axi
+``s_axil_rready``      in     1       axi
+``irq``                out    1       axi       level, high while an enabled event is pending
+``test_mode``          in     1                 0 in function, 1 in scan
+``scan_en``            in     1                 scan shift enable
+``scan_in``            in     8                 scan chain inputs
+``scan_out``           out    8                 scan chain outputs, 0 while ``test_mode`` is 0
+=====================  =====  ======  ========  ==========================================
+
+Both streams follow AXI4-Stream: a transfer happens on a rising
+``core_clk`` edge at which ``tvalid`` and ``tready`` are both 1. The
+AXI4-Lite port follows AXI4-Lite without ``awprot`` and ``arprot``.
+
+Sample stream
+-------------
+
+A burst is the transfers up to and including the one with ``tlast``. The
+slot and training code are taken from ``s_axis_tuser`` of the burst's first
+transfer. A burst is accepted when it holds an even number of transfers
+from 300 to 512. Any other burst is dropped: its bank is not handed to the
+equalizer, it produces no output, and it counts as a dropped burst. A burst
+longer than 512 transfers is taken in and dropped at its ``tlast``.
+
+``s_axis_tready`` is 1 while a bank is free to take a burst. There are two
+banks. One is being processed while the other fills, so the stream is
+stalled only when a full bank waits for the equalizer, which is never the
+case at the sustained rate of one burst per 18,000 cycles.
+
+Soft stream
+-----------
+
+Every accepted burst gives one packet of 29 words in the order in which
+the bursts were accepted. ``m_axis_tvalid`` stays 1 until each word is
+taken, and words and ``tuser`` hold while ``tready`` is 0. With
+``m_axis_tready`` held at 1 the words of a packet leave on consecutive
+cycles. When all four regions of the soft store are full, the equalizer
+waits before it writes another burst, and the sample stream stalls once
+both banks are full.
+
+Registers
+---------
+
+All registers are 32 bits wide at word-aligned byte addresses. Writes take
+``s_axil_wstrb`` into account byte by byte. A read of an unmapped address
+returns 0, a write to it is ignored, and both answer OKAY.
+
+=======  ==============  ======  ===========================================================
+offset   name            access  fields
+=======  ==============  ======  ===========================================================
+0x00     ``ID``          RO      0x53414943
+0x04     ``CONFIG``      RW      ``train_shift`` 3:0, ``blind_shift`` 7:4, ``diag_load`` 19:8
+0x08     ``IRQ_ENABLE``  RW      ``done`` 0, ``drop`` 1
+0x0C     ``IRQ_STATUS``  RW1C    ``done`` 0, ``drop`` 1
+0x10     ``COUNT``       RO      ``done_count`` 15:0, ``drop_count`` 31:16
+0x14     ``RESULT``      RO      ``lag`` 5:0, ``slot`` 8:6, ``tsc`` 11:9, ``zero_diag`` 12, ``residual`` 31:16
+0x18     ``STATUS``      RO      ``busy`` 0, ``banks_full`` 2:1, ``soft_regions`` 5:3, ``receiving`` 6
+=======  ==============  ======  ===========================================================
+
+Unlisted bits read 0.
+
+``CONFIG`` resets to ``train_shift = 3``, ``blind_shift = 4`` and
+``diag_load = 64``. A write clamps each field to its range after the
+strobes are applied: ``train_shift`` to 3..10, ``blind_shift`` to 4..10 and
+``diag_load`` to 1..4095, so a read returns the clamped value. The core
+copies ``CONFIG`` into the bank's descriptor at the burst's ``tlast``
+transfer, so a write during processing applies to later bursts only.
+
+``IRQ_STATUS.done`` is set for every burst whose processing ends, which is when its soft
+values are in the soft store,
+and ``drop`` for every dropped burst. Writing 1 clears a bit. ``irq`` is 1
+while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Both reset to 0.
+
+``COUNT`` counts burst-done and burst-dropped events since the last AXI
+reset, wrapping at 65,536. Each event counts exactly once, whichever
+``axi_clk`` phase it falls on.
+
+``RESULT`` holds the figures of the last burst whose processing ended. It
+resets to 0 with the core.
+
+``STATUS`` shows the core's state in the cycle that the read samples:
+``busy`` while the equalizer processes a burst, ``banks_full`` the number
+of banks that hold a burst not yet released, ``soft_regions`` the number
+of soft-store regions not yet fully sent, and ``receiving`` while a burst
+is in mid-transfer.
+
+Requests that meet
+------------------
+
+======================================================  =====================================================
+case                                                    outcome
+======================================================  =====================================================
+AXI write and read of one address accepted together     the read returns the value before the write
+``IRQ_STATUS`` event and write-1-to-clear in one cycle  the event wins and the bit stays 1
+``RESULT``, ``STATUS`` or ``COUNT`` read while updated  old or new value, order free; all bits of one register come from the same cycle
+two events in one ``axi_clk`` cycle                     both count
+soft-store write and stream read in one cycle           the write goes first, the stream waits one cycle, and the output buffer hides the wait while ``tready`` is 1
+``CONFIG`` written in the cycle of a ``tlast``          old or new value for that burst, order free; every field from the same write
+======================================================  =====================================================
+
+Resets
+------
+
+Both resets may be asserted at any time. Each is taken into its domain on
+clock edges (specification, section Clocks, resets and modes), so the clocks must
+run during reset and a pulse must last at least four cycles of its clock.
+Within three clock edges of a reset's assertion every port of that domain
+is idle: ``s_axis_tready``, ``m_axis_tvalid``, the AXI4-Lite ready and
+valid outputs and ``irq`` are 0. No port accepts a transfer while the logic
+behind it is in reset. The first cycle after a reset ends can carry a
+transfer.
+
+Core reset alone. Every burst in the buffers, every soft value and the
+per-burst results are lost. A soft packet in flight ends without
+``m_axis_tlast``. Because the front end is not reset with the block, the
+sample stream then discards every transfer up to and including the next
+``tlast`` and counts nothing for it. The next burst is taken normally.
+While the core is in reset, ``RESULT`` and ``STATUS`` read as their reset
+values and no event is counted. ``CONFIG``, ``IRQ_STATUS`` and ``COUNT``
+keep their values.
+
+AXI reset alone. The registers return to their reset values, ``irq``
+falls, and an AXI transaction in flight is lost without a response. The
+core runs on: bursts in flight keep the configuration of their
+descriptors, and a burst whose ``tlast`` arrives during the AXI reset
+takes the reset values of ``CONFIG``. Events that occur while the AXI
+domain is in reset are not counted.

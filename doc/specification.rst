@@ -1,0 +1,529 @@
+SAIC burst equalizer ``saic_eq``: specification
+================================================
+
+The block equalizes one GSM normal burst at a time for the 2G handset and
+M2M modem. It takes the received burst as derotated I and Q at two samples
+per symbol, treats I and Q of both sample phases as four real virtual
+antennas, and solves a joint space-time filter and channel by a QR update
+with Givens rotations. An 8-state Viterbi detector then decides the burst,
+and a second, blind pass over all 145 symbol rows refines filter and
+channel and gives every data bit an 8-bit reliability. It runs on one core
+clock of 143 MHz in IHP SG13G2, with an AXI4-Lite port for configuration
+and status.
+
+This document is the specification that the reference model, the RTL and
+the testbench follow. Ports, registers and resets are specified in the
+document ``saic_eq`` interface.
+
+Burst and sizes
+---------------
+
+A burst arrives as a sequence of 32-bit transfers on ``s_axis``. Transfers
+alternate between sample phase 0 and sample phase 1, starting with phase 0,
+so transfer ``t`` is phase ``t mod 2`` of symbol position ``m = t div 2``.
+A burst holds ``L_b`` samples per phase, ``L_b`` from 150 to 256, so an
+accepted burst is an even number of transfers from 300 to 512. A normal
+burst from the front end is 312 transfers (156 samples per phase).
+
+T is the number of taps per virtual antenna, fixed at synthesis by the
+parameter ``T`` of ``saic_eq``. With four virtual antennas and four channel
+taps there are ``N = 4T + 4`` unknowns.
+
+=====  ====  ===============  =================  ====================
+T      N     R entries        cycles per row     blind rows alone
+=====  ====  ===============  =================  ====================
+1      8     36               32                 4,640
+2      12    78               70                 10,150
+3      16    136              124                17,980
+=====  ====  ===============  =================  ====================
+
+A row is accepted every ``N(N-1)/2 + 4`` cycles. T = 3 cannot meet the
+burst budget of 18,000 cycles, so T = 2 is built, and T = 1 is kept
+working as the smaller choice.
+
+Symbol positions of a burst, counted from lag 0 (section Timing search):
+
+==================  ==========  =================================
+positions           count       contents
+==================  ==========  =================================
+0 to 2              3           tail, symbol +1
+3 to 60             58          data, including the stealing flag
+61 to 86            26          training sequence
+87 to 144           58          data, including the stealing flag
+145 to 147          3           tail, symbol +1
+==================  ==========  =================================
+
+Symbols are +1 or -1. A burst bit of 0 is the symbol +1. Because the
+differential encoding of GMSK (3GPP, Modulation, section 2.3) undoes the
+symbol-by-symbol rotation, the derotated signal carries the burst bits
+themselves, and the training symbols are the training bits of the 3GPP
+specification Multiplexing and multiple access on the radio path, section
+5.2.3, mapped 0 to +1 and 1 to -1. The eight training
+sequences, bit 0 first:
+
+=====  ==================================
+TSC    bits
+=====  ==================================
+0      0 0 1 0 0 1 0 1 1 1 0 0 0 0 1 0 0 0 1 0 0 1 0 1 1 1
+1      0 0 1 0 1 1 0 1 1 1 0 1 1 1 1 0 0 0 1 0 1 1 0 1 1 1
+2      0 1 0 0 0 0 1 1 1 0 1 1 1 0 1 0 0 1 0 0 0 0 1 1 1 0
+3      0 1 0 0 0 1 1 1 1 0 1 1 0 1 0 0 0 1 0 0 0 1 1 1 1 0
+4      0 0 0 1 1 0 1 0 1 1 1 0 0 1 0 0 0 0 0 1 1 0 1 0 1 1
+5      0 1 0 0 1 1 1 0 1 0 1 1 0 0 0 0 0 1 0 0 1 1 1 0 1 0
+6      1 0 1 0 0 1 1 1 1 1 0 1 1 0 0 0 1 0 1 0 0 1 1 1 1 1
+7      1 1 1 0 1 1 1 1 0 0 0 1 0 0 1 0 1 1 1 0 1 1 1 1 0 0
+=====  ==================================
+
+Processing phases
+-----------------
+
+Samples of a burst are written into one bank of sample buffers while the
+previous burst is processed from the other bank. When a burst ends with a
+legal length, its bank is handed to the equalizer together with a
+descriptor: slot number, training code, length and the configuration
+registers as they stand at the ``tlast`` transfer. The equalizer then runs
+these phases:
+
+1. Correlation. 64 lags against the 26 training symbols, written to the
+   cross-correlation store.
+2. Timing search. The lag with the largest correlation energy.
+3. Training QR. 23 rows, symbols 64 to 86, with the known symbols.
+4. Back-substitution. Filter ``w`` and channel ``g`` from the triangle.
+5. First filter and Viterbi pass. Hard decisions for symbols 3 to 147.
+6. Blind QR. 145 rows, symbols 3 to 147, with the decisions of phase 5.
+7. Second back-substitution.
+8. Second filter and Viterbi pass. Final decisions.
+9. Reliabilities and soft output. The filter runs once more, and 116 soft
+   values go into one region of the soft store.
+
+The equalizer waits before phase 9 while all four soft-store regions are
+full. The bank is released, and the burst's processing ends, after phase 9.
+
+Number formats and rounding
+---------------------------
+
+All values are two's complement integers. Two operations recur:
+
+* ``rne(v, k)`` is ``v / 2^k`` rounded to the nearest integer, with ties
+  to the even integer. ``rne(v, 0) = v``.
+* ``sat_b(v)`` clamps ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``. ``sat16`` is the
+  usual case.
+
+Every sum of products is formed exactly and rounded once. Unless a formula
+says otherwise, the result is ``sat16(rne(sum, k))``. Every 16 x 16
+multiply has its own pipeline stage, and the rounding and saturation are
+done in the next stage.
+
+==================  ================================  ============
+quantity            format                            range
+==================  ================================  ============
+sample, I and Q     16-bit signed integer             full scale
+correlation         16-bit signed                     ``rne(sum, 5)``
+row element         16-bit signed                     see rows
+R entry             16-bit signed, diagonal >= 0      saturating
+c and s             16-bit signed, Q2.14              1.0 = 16384
+``Y0``, ``Y1``      16-bit unsigned, Q1.15            1.0 = 32768
+u (filter w, g)     16-bit signed, Q4.11              1.0 = 2048
+filter output y     16-bit signed                     saturating
+soft value          8-bit signed                      -127 to 127
+==================  ================================  ============
+
+Derotation and virtual antennas
+-------------------------------
+
+A sample ``(I, Q)`` at symbol position ``m`` is multiplied by ``(-j)^m``:
+
+===========  ====================
+``m mod 4``  ``(I', Q')``
+===========  ====================
+0            ``(I, Q)``
+1            ``(Q, -I)``
+2            ``(-I, -Q)``
+3            ``(-Q, I)``
+===========  ====================
+
+Each negation saturates, so -32768 becomes +32767. The buffer word at
+address ``m`` of phase ``p`` holds ``I'`` in bits 15:0 and ``Q'`` in bits
+31:16. The virtual antennas are ``x0 = I'`` and ``x1 = Q'`` of phase 0, and
+``x2 = I'`` and ``x3 = Q'`` of phase 1. A read of ``x_a[m]`` with ``m`` at
+or beyond the burst's ``L_b`` gives 0, so bytes left in a buffer by an
+older burst never reach the arithmetic.
+
+Correlation
+-----------
+
+For every lag ``L`` from 0 to 63 and antenna ``a`` from 0 to 3, with
+training symbols ``t_0`` to ``t_25`` of the burst's training code::
+
+    acc[L][a] = sum over k = 0..25 of t_k * x_a[61 + L + k]
+    c[L][a]   = sat16(rne(acc[L][a], 5))
+
+The sum reaches at most 26 x 32768, so ``c`` never saturates, and the
+store keeps 16 bits. Word ``L`` of the cross-correlation store holds
+``c[L][a]`` in bits ``16a+15 : 16a``. The hardware computes four lags at a
+time by adding and subtracting samples. The largest address read is
+``86 + 63 = 149``, so every burst of legal length covers the search.
+
+Timing search
+-------------
+
+The energy of lag ``L`` is ``E[L] = sum over a of c[L][a]^2``, exact
+(33 bits, unsigned). The chosen lag ``L*`` is the smallest ``L`` with the
+largest ``E[L]``. From here on, symbol position ``n`` of the burst is
+buffer address ``n + L*``.
+
+Rows
+----
+
+The row for symbol ``n`` in a pass with row shift ``sh`` and symbol source
+``s`` has ``N`` elements::
+
+    element a*T + d     q(x_a[n + L* - d])      a = 0..3, d = 0..T-1
+    element 4T          A * s(n-1)
+    element 4T + 1      A * s(n-2)
+    element 4T + 2      A * s(n-3)
+    element 4T + 3      A * s(n)
+
+with ``q(v) = sat16(rne(v, sh))`` and symbol amplitude ``A = 2^(15 - sh)``.
+The main channel tap is fixed to one, and its symbol ``s(n)`` is the last
+element of every row, so back-substitution from the bottom of R solves the
+other unknowns (design review R1).
+
+================  ===================  ====================  ============
+pass              rows                 symbols ``s``         shift
+================  ===================  ====================  ============
+training          ``n`` = 64 to 86     training symbols      ``train_shift``
+blind             ``n`` = 3 to 147     decisions of pass 1   ``blind_shift``
+================  ===================  ====================  ============
+
+In the blind pass ``s(0) = s(1) = s(2) = +1`` (tail). The decisions replace
+every other symbol, training positions included.
+
+Every column of R is bounded by the square root of the row count times the
+largest element, plus the diagonal load. With ``sh = 4`` and 145 rows that
+is ``sqrt(145) x 2048 = 24,660``, and with ``sh = 3`` and 23 rows it is
+``sqrt(23) x 4096 = 19,640``, so ``train_shift`` is at least 3 and
+``blind_shift`` at least 4 (design review R9). Both registers reset to
+these values and clamp writes to 3..10 and 4..10.
+
+QR update
+---------
+
+At the start of each QR pass every diagonal entry of R is loaded with the
+diagonal load ``D`` (register ``diag_load``, 1 to 4095, reset 64) and every
+other entry with 0. Then each row ``x`` is applied in the order of ``n``::
+
+    for k = 0 .. N-1:
+        (c, s, rho) = givens(R[k][k], x[k])
+        R[k][k] = rho
+        for j = k+1 .. N-1:
+            Rn   = sat16(rne(c*R[k][j] + s*x[j], 14))
+            x[j] = sat16(rne(c*x[j] - s*R[k][j], 14))
+            R[k][j] = Rn
+
+This yields the same triangle as Gram-Schmidt orthogonalization of the
+rows, up to rounding. ``R[N-1][N-1]`` is the residual.
+
+Rotation generation ``givens(r, x)``, with ``r >= 0``::
+
+    d = r*r + x*x                                  exact, below 2^31
+    if d == 0:
+        e = 30, Y1 = 32767, c = 16384, s = 0, rho = 0
+    else:
+        z  = count of leading zeros of d as a 32-bit word
+        e  = z with bit 0 cleared                  even, 0..30
+        m  = d << e                                2^30 <= m < 2^32
+        i  = m[31] ? 32 + m[30:26] : m[29:25]      table index 0..63
+        mh = m >> 16                               16 bits, floor
+        Y0 = RSQRT[i]
+        a  = rne(Y0*Y0, 15)
+        b  = rne(mh*a, 14)
+        eps = 32768 - b
+        Y1 = min(32767, Y0 + rne(Y0*eps, 16))
+        c  = rne(r*Y1, 16 - e/2)
+        s  = rne(x*Y1, 16 - e/2)
+        rho = sat16(rne(mh*Y1, 14 + e/2))
+
+``M = m / 2^30`` lies in [1, 4). The table holds, for ``i`` below 32, the
+interval ``[1 + i/32, 1 + (i+1)/32)`` and, for ``i`` from 32, the interval
+``[2 + (i-32)/16, 2 + (i-31)/16)``. ``RSQRT[i]`` is ``2^15 / sqrt(Mmid)``
+rounded to the nearest integer, where ``Mmid`` is the middle of the
+interval. All entries lie between 16384 and 32767. The Newton step
+``y1 = y0 (3 - M y0^2) / 2`` is written as ``y0 + y0 eps / 2`` so every
+operand stays within 16 bits. ``1/sqrt(d) = Y1 x 2^(e/2 - 30)``.
+
+The boundary unit is a 12-stage pipeline with four multipliers, each used
+at fixed stages, so two rotations started ``delta`` cycles apart collide
+when ``delta`` is 4 or 10. The QR schedule avoids those distances.
+
+==========  ============================================  ==============
+stage       work                                          multipliers
+==========  ============================================  ==============
+1           ``r*r``, ``x*x``                              M0, M1
+2           ``d``
+3           leading zeros, ``e``, ``m``, zero flag
+4           table, ``mh``
+5           ``Y0*Y0``                                     M2
+6           ``a``
+7           ``mh*a``                                      M3
+8           ``b``, ``eps``
+9           ``Y0*eps``                                    M2
+10          ``Y1``
+11          ``r*Y1``, ``x*Y1``, ``mh*Y1``                 M0, M1, M3
+12          ``c``, ``s``, ``rho``
+==========  ============================================  ==============
+
+QR schedule
+-----------
+
+The register file holds R in ``N(N+1)/2`` flop entries with three read
+ports and two write ports. A read issued in cycle ``t`` (address flop loaded)
+returns the entry in the operand flop at the end of cycle ``t`` and sees
+every write issued in cycle ``t - 1`` or before. The units and their timing,
+counted from the issue cycle:
+
+* Boundary operation ``B(r, k)``: reads ``R[k][k]`` in cycle ``t``, takes
+  ``x[k]`` of row ``r`` at ``t``, writes ``rho`` in ``t + 13``, and its
+  ``c`` and ``s`` are at the rotator from ``t + 16``. The rotation
+  generation is therefore exactly 16 cycles from the register-file read to
+  ``c`` and ``s`` at the rotator.
+* Rotator operation ``Q(r, k, j)``: reads ``R[k][j]`` and takes ``x[j]`` in
+  cycle ``t``, multiplies in ``t + 1``, rounds in ``t + 2``, writes
+  ``R[k][j]`` in ``t + 3``, and its new ``x[j]`` can be taken from
+  ``t + 3``.
+
+One boundary and one rotator operation can issue per cycle. Reads then use
+two ports and writes at most two. The dependences are:
+
+========================================  =====================================
+operation                                 may issue at or after
+========================================  =====================================
+``B(r, k)``, ``k > 0``                    ``Q(r, k-1, k) + 3``
+``B(r, k)``                               ``B(r-1, k) + 14``
+``Q(r, k, j)``                            ``B(r, k) + 16``
+``Q(r, k, j)``, ``k > 0``                 ``Q(r, k-1, j) + 3``
+``Q(r, k, j)``                            ``Q(r-1, k, j) + 4``
+``B(r+1, k) + 16``                        after every ``Q(r, k, j)``
+========================================  =====================================
+
+The last line holds because the rotator keeps one ``c, s`` pair per level,
+which the next row's rotation of that level replaces.
+
+The schedule is static and modulo the row period ``P = N(N-1)/2 + 4``: row
+``r`` issues each of its operations at ``r P`` plus a fixed offset. The
+offsets come from a greedy list schedule, level by level, that places
+``B(k)`` at the earliest cycle allowed by its dependences whose offset
+modulo ``P`` is free and not 4 or 10 from another boundary offset, then each
+``Q(k, j)`` in the order of ``j`` at the earliest cycle whose offset modulo
+``P`` is free on the rotator. The reference model computes
+it, checks every dependence, port and multiplier conflict, and writes it
+into the package ``qr_schedule_pkg``, which the RTL reads. The row latency is
+the offset of the last ``rho`` write plus one.
+
+======  =====  =====================
+T       P      row latency (cycles)
+======  =====  =====================
+1       32     160
+2       70     293
+3       124    394
+======  =====  =====================
+
+Back-substitution
+-----------------
+
+Back-substitution solves ``R[0..N-2][0..N-2] u = R[0..N-2][N-1]`` for the
+``N-1`` unknowns ``u``, with the main tap fixed. ``u[0..4T-1]`` is the
+filter ``w`` and ``u[4T..4T+2]`` are ``g1, g2, g3``. ``R[N-1][N-1]`` is the
+residual and is never read. For ``i`` from ``N-2`` down to 0, with ``U``
+the Q4.11 integers::
+
+    acc  = R[i][N-1] * 2^11 - sum over j = i+1..N-2 of R[i][j] * U[j]
+    (e, Y1) from givens(R[i][i], 0)
+    an   = sat16(rne(acc, 16 - e/2))
+    U[i] = sat16(rne(an * Y1, 14))
+
+``acc`` is exact (at most 40 bits). ``1 / R[i][i] = Y1 x 2^(e/2 - 30)``.
+A zero diagonal gives the reciprocal of the zero case of ``givens``, which
+saturates ``U[i]`` unless ``acc`` is 0, and sets the status bit
+``zero_diag`` of the burst (design review R9). The products use the
+rotator's four multipliers and the reciprocals use the boundary unit.
+
+The channel seen by the detector is ``h = [1, -g1, -g2, -g3]``. The model's
+own tests hold ``u`` to a floating-point constrained least-squares solution
+of the same rows.
+
+Filter
+------
+
+For each symbol ``n`` from 3 to 147, with the row elements of the pass that
+made ``u`` (training shift for the first pass, blind shift for the
+second)::
+
+    y[n] = sat16(rne(sum over i = 0..4T-1 of U[i] * row_n[i], 11))
+
+The filter runs on the rotator's four multipliers.
+
+Viterbi detector
+----------------
+
+Expected values. With ``A = 2^(15 - sh)`` of the pass and for ``k`` = 1 to
+3, ``P_k = sat16(rne(U[4T+k-1], sh - 4))`` when ``sh >= 4`` and
+``P_k = sat16(U[4T+k-1] * 2)`` when ``sh = 3``. For each of the 16 symbol
+patterns ``v = (a0, a1, a2, a3)``, with ``a0`` the newest::
+
+    ev[v] = sat16(A*a0 - P_1*a1 - P_2*a2 - P_3*a3)
+    E2[v] = ev[v] * ev[v]
+
+Branch metric for ``y[n]`` and pattern ``v`` (exact, then rounded)::
+
+    mu[v] = rne(E2[v] - 2*(A*a0*y[n] - a1*P_1*y[n] - a2*P_2*y[n] - a3*P_3*y[n]), 12)
+
+This is ``(y - ev)^2 - y^2`` without saturation effects, and needs only
+the three products ``P_k * y[n]`` per symbol.
+
+Trellis. The state after symbol ``n`` is ``(a_n, a_{n-1}, a_{n-2})``,
+encoded as a 3-bit number with bit 2 for ``a_n``, bit 1 for ``a_{n-1}`` and
+bit 0 for ``a_{n-2}``, and a bit of 1 for the symbol -1. The start state
+after symbol 2 is 0 (tail) with path metric 0, and every other state starts
+at ``2^24``. For ``n`` = 3 to 147, each new state takes the smaller of its
+two candidate metrics ``PM[prev] + mu[v]``. On a tie it takes the
+predecessor whose dropped symbol ``a_{n-3}`` is +1. The decision bit of the
+state is 1 when it took the predecessor with ``a_{n-3} = -1``. Path metrics
+are exact integers. The RTL may subtract a common value from all eight in
+any step, which changes no decision, as long as no metric overflows.
+
+Traceback starts from state 0 after symbol 147, since the tail is +1, and
+gives the decisions ``â_n`` for ``n`` = 3 to 147.
+
+Reliabilities (second pass only). With the decisions and ``â_0`` to
+``â_2 = +1``, for ``m`` = 3 to 147 the residual is
+``res[m] = sat16(y[m] - ev[v_m])`` where ``v_m = (â_m, â_{m-1}, â_{m-2},
+â_{m-3})``. For each data symbol ``n``::
+
+    lam[n]  = 4*A^2 + 4*(P_1^2 + P_2^2 + P_3^2)
+              + 4*â_n*(A*res[n] - P_1*res[n+1] - P_2*res[n+2] - P_3*res[n+3])
+    mag[n]  = min(127, max(0, rne(lam[n], 26 - 2*sh)))
+    soft[n] = â_n * mag[n]                       8-bit signed
+
+``lam`` is the change of the squared error over the four outputs that
+symbol ``n`` reaches when only that symbol is flipped, so a noise-free
+symbol gets a magnitude of about 64.
+
+Soft output
+-----------
+
+A burst gives 116 soft values, for the data symbols 3 to 60 and 87 to 144
+in that order, packed four to a 32-bit word with the first value in bits
+7:0. That makes a packet of 29 words on ``m_axis``, with the burst's slot
+number on ``m_axis_tuser`` and ``m_axis_tlast`` on the 29th word. The soft
+store has four regions of 64 words, one per burst, and the stream drains
+them in the order they were filled.
+
+Per-burst results
+-----------------
+
+At the end of phase 9 the equalizer latches the lag ``L*``, the slot and
+training code, the ``zero_diag`` bit of either back-substitution and the
+blind pass's residual ``R[N-1][N-1]`` into the register ``RESULT``.
+
+Cycle budget at T = 2
+---------------------
+
+The budget runs from the handshake of a burst's last input transfer, or
+the end of the previous burst's processing if that is later, to the
+handshake of its last soft-output word with the output always ready. The
+row latency (293) and the phase estimates below are the plan's. The
+testbench's sustained run prints ``FIGURE burst_cycles N``, the largest
+figure over its bursts.
+
+=====================================================  ======================
+phase                                                  cycles
+=====================================================  ======================
+correlation (16 groups of 29 reads) and timing search  470 + 270 = 740
+training QR, 23 rows                                   22 x 70 + 293 = 1,833
+back-substitution                                      250
+filter and Viterbi, first pass                         600
+blind QR, 145 rows                                     144 x 70 + 293 = 10,373
+back-substitution                                      250
+second filter and Viterbi pass, reliabilities          1,000
+soft store and output, control                         160
+total                                                  15,206, against 18,000
+=====================================================  ======================
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ==========  =========================================
+clock      port        period      notes
+=========  ==========  ==========  =========================================
+core_clk   core_clk    6.993 ns    all datapaths, SRAMs, both streams
+axi_clk    axi_clk     13.986 ns   AXI4-Lite slave, registers, interrupt
+=========  ==========  ==========  =========================================
+
+``core_clk`` is 11 times the 13 MHz reference. The chip divides it by two
+to make ``axi_clk``, whose rising edges fall on every other rising edge of
+``core_clk``. Both enter as ports and are timed together as synchronous
+clocks, so a path between the domains gets one core period and no
+synchronizer. The two clock pins may be skewed by at most 100 ps in either
+direction at the block's pins. That allowance is added to the uncertainty
+of every path between the domains, for setup and for hold. The two trees
+are balanced to the same mean insertion delay within 100 ps.
+
+Each domain has an active-low reset (``core_rst_n``, ``axi_rst_n``) that
+the chip may assert at any time. Each goes through its own ``reset_sync``,
+whose two flops are cleared asynchronously and release after two edges,
+and whose output flop then gives the domain's functional reset. That reset
+is asserted and released on clock edges only, and every flop of the domain,
+port handshakes included, takes it synchronously. A reset asserted in one
+domain therefore changes no flop between two clock edges, and the other
+domain never samples a torn value. The clocks must run while a reset is
+asserted, and a reset pulse must last at least four cycles of its domain's
+clock. What a reset of each domain alone does is specified in the document
+``saic_eq`` interface, section Resets.
+
+Events never cross as one-cycle pulses. A core event (burst done, burst
+dropped) flips a toggle flop, and the AXI side compares the toggle with its
+own last-seen copy. While either domain is in reset, the copy loads the
+toggle, so no event appears after a reset of either domain alone.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 by case analysis, both clock ports carry 25 MHz (40 ns),
+the resets are held inactive, ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` opens every clock gate. In ``func`` both
+test inputs are 0.
+
+Memories
+--------
+
+All seven are single-port IHP macros behind wrappers. The read data of
+every macro is captured by a flop in its wrapper with no logic in front,
+because the slow-corner clock-to-output takes about 5.2 ns of the 6.993 ns
+period. A read issued in cycle ``t`` is in the wrapper's flop at the end of
+cycle ``t + 1``. ``A_DLY`` is tied to 1 and the BIST inputs are tied off in
+the wrappers.
+
+====================================================  ======================================  =================
+instance                                              macro                                   use
+====================================================  ======================================  =================
+``u_sbuf_p0_b0``, ``u_sbuf_p1_b0``,                   RM_IHPSG13_1P_256x32_c2_bm_bist         derotated samples
+``u_sbuf_p0_b1``, ``u_sbuf_p1_b1``
+``u_xcorr_ram``                                       RM_IHPSG13_1P_64x64_c2_bm_bist          correlations
+``u_surv_ram``                                        RM_IHPSG13_1P_256x16_c2_bm_bist         survivor bits
+``u_soft_ram``                                        RM_IHPSG13_1P_256x32_c2_bm_bist         soft values
+====================================================  ======================================  =================
+
+The survivor store keeps the eight decision bits of symbol ``n`` at address
+``n`` in bits 7:0. The soft store is written by the equalizer and read by
+the output stream. Writes have priority, and a two-word output buffer keeps
+the stream at one word per cycle between writes.
+
+Test
+----
+
+Full scan with eight chains: seven on ``core_clk`` and one on ``axi_clk``,
+so no chain crosses a clock. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, one for each register
+enable of 16 or more flops, with the test enable driven by ``scan_en``.
+``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.
