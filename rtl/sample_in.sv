@@ -1,0 +1,205 @@
+// Takes bursts from the sample stream, derotates every sample by (-j)^m and
+// writes it into the bank at the fill pointer, phase 0 and phase 1 in turn.
+// A burst of legal length marks its bank full with a descriptor, and any
+// other burst is dropped at its tlast. After a reset we discard the stream
+// up to and including the next tlast, because the front end keeps sending.
+module sample_in (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [31:0]      s_axis_tdata,
+  input  logic [5:0]       s_axis_tuser,
+  input  logic             s_axis_tvalid,
+  output logic             s_axis_tready,
+  input  logic             s_axis_tlast,
+
+  input  logic [3:0]       cfg_train_shift,
+  input  logic [3:0]       cfg_blind_shift,
+  input  logic [11:0]      cfg_diag_load,
+
+  output logic [3:0]       wr_en,
+  output logic [7:0]       wr_addr,
+  output logic [31:0]      wr_data,
+
+  output logic [1:0]       bank_full,
+  input  logic [1:0]       bank_release,
+  output logic [1:0][2:0]  desc_slot,
+  output logic [1:0][2:0]  desc_tsc,
+  output logic [1:0][8:0]  desc_len,
+  output logic [1:0][3:0]  desc_train_shift,
+  output logic [1:0][3:0]  desc_blind_shift,
+  output logic [1:0][11:0] desc_diag_load,
+  output logic             drop_toggle,
+  output logic             receiving
+);
+
+  logic        discarding;
+  logic        fill_bank;
+  logic [9:0]  count;
+  logic [1:0]  finish_pending;
+  logic [1:0]  finish_bank;
+
+  logic [31:0] held_data;
+  logic [1:0]  held_quarter;
+  logic [7:0]  held_addr;
+  logic        held_write;
+  logic [1:0]  held_buffer;
+
+  logic        handshake;
+  logic        taking;
+  logic        length_ok;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic [15:0] rotated_i;
+  logic [15:0] rotated_q;
+  logic [1:0]  finish_set;
+
+  function automatic logic [15:0] negate_sat(input logic [15:0] value);
+    if (value == 16'h8000) begin
+      negate_sat = 16'h7fff;
+    end else begin
+      negate_sat = ~value + 16'd1;
+    end
+  endfunction
+
+  // handshake
+  assign s_axis_tready = rst_n & (discarding | ~bank_full[fill_bank]);
+  assign handshake = s_axis_tvalid & s_axis_tready;
+  assign taking = handshake & ~discarding;
+
+  // The count is the index of the current transfer and stops at 512, so a
+  // legal burst ends on an odd index from 299 to 511.
+  assign length_ok = count[0] & (count[8:0] >= 9'd299);
+
+  // The sample is taken straight into a flop, because it arrives late
+  // from the pins, and derotated in the next cycle.
+  always_ff @(posedge clk) begin
+    held_data <= s_axis_tdata;
+    held_quarter <= count[2:1];
+    held_addr <= count[8:1];
+    held_buffer <= {fill_bank, count[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_write <= 1'b0;
+    end else begin
+      held_write <= taking & ~count[9];
+    end
+  end
+
+  // derotation by (-j)^m
+  assign sample_i = held_data[15:0];
+  assign sample_q = held_data[31:16];
+
+  always_comb begin
+    case (held_quarter)
+      2'd0: begin
+        rotated_i = sample_i;
+        rotated_q = sample_q;
+      end
+      2'd1: begin
+        rotated_i = sample_q;
+        rotated_q = negate_sat(sample_i);
+      end
+      2'd2: begin
+        rotated_i = negate_sat(sample_i);
+        rotated_q = negate_sat(sample_q);
+      end
+      default: begin
+        rotated_i = negate_sat(sample_q);
+        rotated_q = sample_i;
+      end
+    endcase
+  end
+
+  // buffer write port
+  always_ff @(posedge clk) begin
+    wr_addr <= held_addr;
+    wr_data <= {rotated_q, rotated_i};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en <= 4'd0;
+    end else begin
+      wr_en <= 4'd0;
+      if (held_write) begin
+        wr_en[held_buffer] <= 1'b1;
+      end
+    end
+  end
+
+  // burst framing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarding <= 1'b1;
+      fill_bank <= 1'b0;
+      count <= 10'd0;
+      receiving <= 1'b0;
+      drop_toggle <= 1'b0;
+      finish_pending <= 2'd0;
+      finish_bank <= 2'd0;
+    end else begin
+      finish_pending <= {finish_pending[0], taking & s_axis_tlast & length_ok};
+      finish_bank <= {finish_bank[0], fill_bank};
+
+      if (handshake && discarding && s_axis_tlast) begin
+        discarding <= 1'b0;
+      end
+
+      if (taking) begin
+        if (s_axis_tlast) begin
+          count <= 10'd0;
+          receiving <= 1'b0;
+          if (length_ok) begin
+            fill_bank <= ~fill_bank;
+          end else begin
+            drop_toggle <= ~drop_toggle;
+          end
+        end else begin
+          receiving <= 1'b1;
+          if (!count[9]) begin
+            count <= count + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // The bank is marked full two cycles after its tlast, when the last
+  // sample has reached the buffer, so a read can never overtake it.
+  assign finish_set = {finish_pending[1] & finish_bank[1], finish_pending[1] & ~finish_bank[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_full <= 2'd0;
+    end else begin
+      bank_full <= (bank_full & ~bank_release) | finish_set;
+    end
+  end
+
+  // descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_slot <= '0;
+      desc_tsc <= '0;
+      desc_len <= '0;
+      desc_train_shift <= '0;
+      desc_blind_shift <= '0;
+      desc_diag_load <= '0;
+    end else if (taking) begin
+      if (!receiving) begin
+        desc_slot[fill_bank] <= s_axis_tuser[2:0];
+        desc_tsc[fill_bank] <= s_axis_tuser[5:3];
+      end
+      if (s_axis_tlast && length_ok) begin
+        desc_len[fill_bank] <= {1'b0, count[8:1]} + 9'd1;
+        desc_train_shift[fill_bank] <= cfg_train_shift;
+        desc_blind_shift[fill_bank] <= cfg_blind_shift;
+        desc_diag_load[fill_bank] <= cfg_diag_load;
+      end
+    end
+  end
+
+endmodule
