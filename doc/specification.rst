@@ -53,6 +53,10 @@ positions           count       contents
 145 to 147          3           tail, symbol +1
 ==================  ==========  =================================
 
+The block is tuned for samples whose RMS level is about half of full
+scale. At a quarter of full scale and with a strong co-channel interferer,
+some filter taps reach the Q4.11 limit of 16 in the training pass.
+
 Symbols are +1 or -1. A burst bit of 0 is the symbol +1. Because the
 differential encoding of GMSK (3GPP, Modulation, section 2.3) undoes the
 symbol-by-symbol rotation, the derotated signal carries the burst bits
@@ -343,9 +347,12 @@ the Q4.11 integers::
     U[i] = sat16(rne(an * Y1, 14))
 
 ``acc`` is exact (at most 40 bits). ``1 / R[i][i] = Y1 x 2^(e/2 - 30)``.
-A zero diagonal gives the reciprocal of the zero case of ``givens``, which
-saturates ``U[i]`` unless ``acc`` is 0, and sets the status bit
-``zero_diag`` of the burst (design review R9). The products use the
+A zero diagonal takes the reciprocal of the zero case of ``givens``
+(``Y1 = 32767``, ``e = 30``), the largest that any diagonal gives, and sets
+the status bit ``zero_diag`` of the burst (design review R9). With a
+diagonal load of at least 1 no diagonal can reach 0, because a rotation
+never makes a diagonal smaller than its old value by more than rounding, so
+the bit guards against a fault rather than a normal burst. The products use the
 rotator's four multipliers and the reciprocals use the boundary unit.
 
 The channel seen by the detector is ``h = [1, -g1, -g2, -g3]``. The model's
@@ -473,8 +480,9 @@ Each domain has an active-low reset (``core_rst_n``, ``axi_rst_n``) that
 the chip may assert at any time. Each goes through its own ``reset_sync``,
 whose two flops are cleared asynchronously and release after two edges,
 and whose output flop then gives the domain's functional reset. That reset
-is asserted and released on clock edges only, and every flop of the domain,
-port handshakes included, takes it synchronously. A reset asserted in one
+is asserted and released on clock edges only, and every control flop of the
+domain, port handshakes included, takes it synchronously. Data registers
+that are always written before they are read have no reset. A reset asserted in one
 domain therefore changes no flop between two clock edges, and the other
 domain never samples a torn value. The clocks must run while a reset is
 asserted, and a reset pulse must last at least four cycles of its domain's

@@ -1,0 +1,157 @@
+// Rotator of the QR engine: applies the (c, s) pair of a level to one
+// element of R and of the row per cycle. An operation issued in cycle t takes
+// x and the level's pair into operand flops, multiplies with R[k][j] from the
+// register file in t + 1 and rounds in t + 2, where the new R and x leave for
+// the write register and the row buffer. Outside a QR pass the four
+// multipliers serve back-substitution and the filter through the share inputs.
+module qr_rotator #(
+  parameter int T = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               qr_mode,
+
+  input  logic               issue,
+  input  logic [$clog2(4*T+4)-1:0] issue_level,
+  input  logic signed [15:0] issue_x,
+  input  logic signed [15:0] r_operand,
+  output logic signed [15:0] r_next,
+  output logic signed [15:0] x_next,
+
+  input  logic               cs_valid,
+  input  logic [$clog2(4*T+4)-1:0] cs_level,
+  input  logic signed [15:0] cs_c,
+  input  logic signed [15:0] cs_s,
+
+  input  logic        [63:0] share_a,
+  input  logic        [63:0] share_b,
+  output logic       [127:0] product
+);
+
+  localparam int N = 4 * T + 4;
+  localparam int LEVELS = N - 1;
+  localparam int LEVEL_BITS = $clog2(N);
+
+  function automatic logic signed [15:0] round14_sat16(input logic signed [32:0] value);
+    logic signed [18:0] quotient;
+    logic signed [19:0] rounded;
+    logic round_up;
+    quotient = value[32:14];
+    round_up = value[13] && ((value[12:0] != 13'd0) || quotient[0]);
+    rounded = 20'(quotient) + 20'($signed({1'b0, round_up}));
+    if (rounded > 20'sd32767) begin
+      return 16'sd32767;
+    end
+    if (rounded < -20'sd32768) begin
+      return -16'sd32768;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // transport from the boundary unit
+  logic               transport_valid [2];
+  logic [LEVEL_BITS-1:0] transport_level [2];
+  logic signed [15:0] transport_c [2];
+  logic signed [15:0] transport_s [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transport_valid[0] <= 1'b0;
+      transport_valid[1] <= 1'b0;
+    end else begin
+      transport_valid[0] <= cs_valid;
+      transport_valid[1] <= transport_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transport_level[0] <= cs_level;
+    transport_c[0] <= cs_c;
+    transport_s[0] <= cs_s;
+    transport_level[1] <= transport_level[0];
+    transport_c[1] <= transport_c[0];
+    transport_s[1] <= transport_s[0];
+  end
+
+  // one pair per level
+  logic signed [15:0] level_c [LEVELS];
+  logic signed [15:0] level_s [LEVELS];
+
+  always_ff @(posedge clk) begin
+    if (transport_valid[1]) begin
+      level_c[transport_level[1]] <= transport_c[1];
+      level_s[transport_level[1]] <= transport_s[1];
+    end
+  end
+
+  // operand flops
+  logic signed [15:0] c_operand;
+  logic signed [15:0] s_operand;
+  logic signed [15:0] x_operand;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      c_operand <= level_c[issue_level];
+      s_operand <= level_s[issue_level];
+      x_operand <= issue_x;
+    end
+  end
+
+  // multipliers
+  logic signed [15:0] mul_a [4];
+  logic signed [15:0] mul_b [4];
+  logic signed [31:0] product_q [4];
+
+  always_comb begin
+    if (qr_mode) begin
+      mul_a[0] = c_operand;
+      mul_b[0] = r_operand;
+      mul_a[1] = s_operand;
+      mul_b[1] = x_operand;
+      mul_a[2] = c_operand;
+      mul_b[2] = x_operand;
+      mul_a[3] = s_operand;
+      mul_b[3] = r_operand;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        mul_a[lane] = share_a[16*lane +: 16];
+        mul_b[lane] = share_b[16*lane +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      product_q[lane] <= 32'(mul_a[lane]) * 32'(mul_b[lane]);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      product[32*lane +: 32] = product_q[lane];
+    end
+  end
+
+  // rounding
+  logic signed [32:0] r_sum;
+  logic signed [32:0] x_sum;
+
+  assign r_sum = 33'(product_q[0]) + 33'(product_q[1]);
+  assign x_sum = 33'(product_q[2]) - 33'(product_q[3]);
+  assign r_next = round14_sat16(r_sum);
+  assign x_next = round14_sat16(x_sum);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && cs_valid) begin
+      assert (32'(cs_level) < LEVELS)
+        else $error("rotator: pair for level %0d, which has no rotations", cs_level);
+    end
+    if (rst_n && issue) begin
+      assert (qr_mode)
+        else $error("rotator: rotation issued outside a QR pass");
+    end
+  end
+`endif
+
+endmodule
