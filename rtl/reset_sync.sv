@@ -26,6 +26,14 @@ module reset_sync (
     reset_flop_n <= sync_second_n;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : reset_flop_n;
+  // Test bypass as one kit mux, so that case analysis on test_mode cuts the
+  // raw pin off the functional reset. Synthesis built the same mux from
+  // gates that kept a timed path from the pin to every reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (reset_flop_n),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

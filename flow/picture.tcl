@@ -1,0 +1,14 @@
+# Picture of a placed design for the documents
+
+foreach lef [list $env(TECH_LEF) $env(SC_LEF) {*}$env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $env(PICTURE_DEF)
+
+# Cells, macros and the top straps, without rows and instance names
+set hidden {Rows/CoreSite Misc/Instances/Names Layers/Metal1 Layers/Metal5 Nets/Signal}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
+}
+save_image -width $env(PICTURE_WIDTH) {*}$options $env(PICTURE_PNG)

@@ -1,0 +1,65 @@
+# Layout settings of saic_eq, by stage
+
+# Floorplan
+set site_name CoreSite
+set row_height 3.78
+set site_width 0.48
+set notch_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+# Macros
+set macro_masters {
+    sample_buffer RM_IHPSG13_1P_256x32_c2_bm_bist
+    correlation_store RM_IHPSG13_1P_64x64_c2_bm_bist
+    survivor_store RM_IHPSG13_1P_256x16_c2_bm_bist
+    soft_store RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set sample_buffer_channel 80.0
+set sample_buffer_column_gap 10.0
+set macro_halo_x 10.0
+set macro_halo_y 5.0
+# Only repair buffers may stand right at a macro's pin edge, so that its
+# pins keep room for their escapes on Metal2 and Metal3.
+set macro_pin_keepout 15.0
+
+# Pins
+set pin_layer_south Metal2
+set pin_layer_west Metal3
+
+# Routing layers
+set signal_min_layer Metal2
+set signal_max_layer Metal5
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set logic_strap_width 2.0
+set logic_strap_pitch 151.2
+set logic_strap_offset 40.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# Scan
+set scan_flop_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set scan_gate_master sg13g2_and2_1
+set core_chains 7
+
+# Cells that layout never adds
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Placement
+set place_density 0.60
+
+# Repair
+set setup_margin 0.0
+# Hold into the SRAM inputs needed this margin to pass at sign-off.
+set hold_margin 0.10
+set max_utilization 80
