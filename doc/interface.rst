@@ -76,7 +76,8 @@ Every accepted burst gives one packet of 29 words in the order in which
 the bursts were accepted. ``m_axis_tvalid`` stays 1 until each word is
 taken, and words and ``tuser`` hold while ``tready`` is 0. With
 ``m_axis_tready`` held at 1 the words of a packet leave on consecutive
-cycles. When all four regions of the soft store are full, the equalizer
+cycles, except that a soft-store write can delay the stream by one cycle
+when a packet is sent while the next burst's soft values are written. When all four regions of the soft store are full, the equalizer
 waits before it writes another burst, and the sample stream stalls once
 both banks are full.
 
@@ -136,7 +137,7 @@ AXI write and read of one address accepted together     the read returns the val
 ``IRQ_STATUS`` event and write-1-to-clear in one cycle  the event wins and the bit stays 1
 ``RESULT``, ``STATUS`` or ``COUNT`` read while updated  old or new value, order free; all bits of one register come from the same cycle
 two events in one ``axi_clk`` cycle                     both count
-soft-store write and stream read in one cycle           the write goes first, the stream waits one cycle, and the output buffer hides the wait while ``tready`` is 1
+soft-store write and stream read in one cycle           the write goes first and the stream may pause one cycle
 ``CONFIG`` written in the cycle of a ``tlast``          old or new value for that burst, order free; every field from the same write
 ======================================================  =====================================================
 

@@ -78,6 +78,32 @@ TSC    bits
 7      1 1 1 0 1 1 1 1 0 0 0 1 0 0 1 0 1 1 1 0 1 1 1 1 0 0
 =====  ==================================
 
+Cells at the first synthesis
+----------------------------
+
+The plan estimated about 33,000 cells. The first synthesis of the whole RTL
+(slow corner, registers kept, clock gates inferred, before scan and
+repair) gave the counts below, so the planned size is corrected to about
+62,000 cells at T = 2. The largest excess is the detector, whose branch
+metric tables and 31-bit path metrics are held in flops, and the register
+file and sequencer, whose enables and row buffers the plan had not
+counted. No logic was added or removed to reach a number.
+
+==================  ===========  ===========  ============
+unit                T = 1        T = 2        plan, T = 2
+==================  ===========  ===========  ============
+``eq_solver``       21,712       25,692       18,200
+``viterbi``         25,287       25,237       5,500
+``correlator``      4,902        4,881        3,000
+``row_builder``     2,062        2,086        800
+``sample_in``       842          842          800
+``axil_regs``       775          774          1,200
+``soft_out``        721          709          800
+``eq_control``      529          523          600
+wrappers, top       890          884          1,100
+total               57,720       61,628       32,000
+==================  ===========  ===========  ============
+
 Processing phases
 -----------------
 
