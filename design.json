@@ -27,24 +27,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.993, "target_ns": 6.993},
-    {"port": "axi_clk", "period_ns": 13.986, "target_ns": 13.986}
+    {
+      "port": "core_clk",
+      "period_ns": 6.993,
+      "target_ns": 6.993
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 13.986,
+      "target_ns": 13.986
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "saic_eq_tb",
-    "files": ["tb/saic_eq_tb.sv"],
+    "files": [
+      "tb/saic_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=lengths",
+      "+test=edges",
+      "+test=config",
+      "+test=irq",
+      "+test=tsc"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/saic_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
