@@ -16,3 +16,30 @@ synth_units = $(SYNTH) tools/synth.tcl $(1) $(2) units $(3)
 
 # $(call pnr_stage,SCRIPT)
 pnr_stage = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit $(1)
+
+# Equivalence of netlists and the RTL
+EQUIV_THREADS := 4
+
+# $(call equiv_reference,DESIGN_TCL,OUT_FILE,PORTS): the RTL without PORTS
+equiv_reference = $(SYNTH) tools/equiv_ref.tcl $(1) $(2) $(3)
+
+# $(call equiv_hints,DESIGN_TCL,OUT_DIR): synthesis again, with the hints of its stages
+equiv_hints = $(SYNTH) tools/equiv_hints.tcl $(1) $(2)
+
+# $(call equiv_job,TEMPLATE,JOB,GOLDEN,CANDIDATE,REPORT,HINTS): paths relative to the folder of JOB
+empty :=
+space := $(empty) $(empty)
+comma := ,
+equiv_yaml_list = $(subst ' ','$(comma) ',$(patsubst %,'%',$(1)))
+equiv_job = sed -e "s|@GOLDEN@|$(3)|g" -e "s|@CANDIDATE@|$(4)|g" -e "s|@REPORT@|$(5)|g" -e "s|@HINTS@|$(6)|g" \
+    -e "s|@TOP@|$(DESIGN_TOP)|g" -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" \
+    -e "s|@CLOCKS@|$(call equiv_yaml_list,$(EQUIV_CLOCKS))|" \
+    -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQUIV_HELD))))|" \
+    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/equiv_$(1).yaml.in > $(2)
+
+# $(call equiv_check,JOB): run in the real folder of JOB, since the checker
+# refuses a path through the link build/
+equiv_check = cd "$$(realpath $(dir $(1)))" && $(EQUIV) --config $(notdir $(1))
+
+# $(call equiv_verdict,LOG)
+equiv_verdict = grep -h "Verdict:" $(1) | tail -n 1 | sed "s/^.*Verdict: //"
