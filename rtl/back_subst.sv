@@ -56,7 +56,8 @@ module back_subst #(
     shifted = 55'(acc) <<< half_e;
     quotient = shifted[54:16];
     round_up = shifted[15] && ((shifted[14:0] != 15'd0) || quotient[0]);
-    return sat16(40'(quotient) + 40'($signed({1'b0, round_up})));
+    // zero-extended increment: Verilator 5.046 sign-extends $signed({1'b0, bit})
+    return sat16(40'(quotient) + 40'(round_up));
   endfunction
 
   function automatic logic signed [15:0] round14_sat16(input logic signed [31:0] value);
@@ -64,7 +65,8 @@ module back_subst #(
     logic round_up;
     quotient = value[31:14];
     round_up = value[13] && ((value[12:0] != 13'd0) || quotient[0]);
-    return sat16(40'(quotient) + 40'($signed({1'b0, round_up})));
+    // zero-extended increment: Verilator 5.046 sign-extends $signed({1'b0, bit})
+    return sat16(40'(quotient) + 40'(round_up));
   endfunction
 
   typedef enum logic [1:0] {

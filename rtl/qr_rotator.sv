@@ -38,7 +38,8 @@ module qr_rotator #(
     logic round_up;
     quotient = value[32:14];
     round_up = value[13] && ((value[12:0] != 13'd0) || quotient[0]);
-    rounded = 20'(quotient) + 20'($signed({1'b0, round_up}));
+    // zero-extended increment: Verilator 5.046 sign-extends $signed({1'b0, bit})
+    rounded = 20'(quotient) + 20'(round_up);
     if (rounded > 20'sd32767) begin
       return 16'sd32767;
     end

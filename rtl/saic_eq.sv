@@ -120,6 +120,7 @@ module saic_eq #(
   logic  [7:0] desc_blind_shift;
   logic [23:0] desc_diag_load;
   logic        receiving;
+  logic        sample_drop_toggle;
 
   sample_in u_sample_in (
     .clk              (core_clk),
@@ -143,9 +144,42 @@ module saic_eq #(
     .desc_train_shift (desc_train_shift),
     .desc_blind_shift (desc_blind_shift),
     .desc_diag_load   (desc_diag_load),
-    .drop_toggle      (drop_toggle),
+    .drop_toggle      (sample_drop_toggle),
     .receiving        (receiving)
   );
+
+  // Drop events to the register side
+  // sample_in flips its toggle once per dropped burst, also in consecutive
+  // cycles, but axil_regs samples on every other core edge and would see
+  // two flips as none. The toggle it reads flips at most once in two
+  // cycles, and closer drops wait in a backlog.
+  logic       sample_drop_seen;
+  logic       drop_now;
+  logic [7:0] drop_backlog;
+  logic [8:0] drop_due;
+  logic       drop_flipped;
+
+  assign drop_now = sample_drop_toggle ^ sample_drop_seen;
+  assign drop_due = {1'b0, drop_backlog} + {8'd0, drop_now};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      sample_drop_seen <= 1'b0;
+      drop_toggle      <= 1'b0;
+      drop_flipped     <= 1'b0;
+      drop_backlog     <= 8'd0;
+    end else begin
+      sample_drop_seen <= sample_drop_toggle;
+      if (drop_due != 9'd0 && !drop_flipped) begin
+        drop_toggle  <= ~drop_toggle;
+        drop_flipped <= 1'b1;
+        drop_backlog <= 8'(drop_due - 9'd1);
+      end else begin
+        drop_flipped <= 1'b0;
+        drop_backlog <= (drop_due[8]) ? 8'hff : drop_due[7:0];
+      end
+    end
+  end
 
   // sample buffers, read by the bank under processing
   logic        bank_select;
@@ -204,6 +238,12 @@ module saic_eq #(
     .rd_addr (sbuf_rd_addr),
     .rd_data (sbuf_rd_data_p1_b1)
   );
+
+  // a bank is either filling or handed over, never both
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+                   !((sbuf_wr_en[0] | sbuf_wr_en[1]) && sbuf_rd_en && !bank_select));
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+                   !((sbuf_wr_en[2] | sbuf_wr_en[3]) && sbuf_rd_en && bank_select));
 
   assign sbuf_rd_data_p0 = bank_select ? sbuf_rd_data_p0_b1 : sbuf_rd_data_p0_b0;
   assign sbuf_rd_data_p1 = bank_select ? sbuf_rd_data_p1_b1 : sbuf_rd_data_p1_b0;

@@ -21,7 +21,4 @@ module sbuf_ram (
     .rdata(rd_data)
   );
 
-  // a bank is either filling or handed over, never both
-  assert property (@(posedge clk) !(wr_en && rd_en));
-
 endmodule

@@ -39,7 +39,8 @@ module st_filter #(
     logic round_up;
     quotient = value[35:11];
     round_up = value[10] && ((value[9:0] != 10'd0) || quotient[0]);
-    rounded = 26'(quotient) + 26'($signed({1'b0, round_up}));
+    // zero-extended increment: Verilator 5.046 sign-extends $signed({1'b0, bit})
+    rounded = 26'(quotient) + 26'(round_up);
     if (rounded > 26'sd32767) begin
       return 16'sd32767;
     end
