@@ -28,6 +28,21 @@ proc open_stage {previous} {
     read_constraints
 }
 
+# The functional constraints hold scan_en and scan_in by case analysis. The
+# repairs free both and time scan_in for hold from its chain's clock, as the
+# shift constraints do, so that the shift paths get hold repair too. The
+# sign-off holds them in each mode itself.
+proc free_scan_ports {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_in*]
+    set core_reference [at_mean_arrival core_clk]
+    set axi_reference [at_mean_arrival axi_clk]
+    for {set chain 0} {$chain <= $::core_chains} {incr chain} {
+        set reference [expr {$chain < $::core_chains ? $core_reference : $axi_reference}]
+        set_input_delay -min 0.0 {*}$reference [get_ports "scan_in\[$chain\]"]
+    }
+}
+
 proc find_instances {master_pattern {name_pattern *}} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -86,4 +101,158 @@ proc save_stage {stage} {
     write_db $::results_dir/$stage.odb
     write_def $::results_dir/$stage.def
     report_stage $stage
+}
+
+# Clock arrival at each register clock pin of a clock, midway between early
+# and late, as {pin latency} pairs; macros go to the second list
+proc clock_latencies {clock corner} {
+    set block [ord::get_db_block]
+    set head "($clock ^) r "
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $name [expr {($early + $late) / 2}]
+        } else {
+            lappend registers $name [expr {($early + $late) / 2}]
+        }
+    }
+    list $registers $macros
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Registers one logic cone away from the ports that match the patterns
+proc port_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { set matched 1 }
+        }
+        if {!$matched} continue
+        set inward [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list [$bterm getNet]]
+        set seen {}
+        while {[llength $todo]} {
+            set net [lindex $todo end]
+            set todo [lrange $todo 0 end-1]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    dict set found [string map {\\ {}} [$inst getName]] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$inward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    if {[$other getNet] ne "NULL"} { lappend todo [$other getNet] }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Gap in mean clock arrival, late minus early, at the slow and the fast corner
+proc arrival_gaps {late early} {
+    lmap corner {slow fast} {
+        expr {[mean [dict values [lindex [clock_latencies $late $corner] 0]]]
+              - [mean [dict values [lindex [clock_latencies $early $corner] 0]]]}
+    }
+}
+
+proc worst_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+
+# The delay buffer right behind a clock port, or NULL
+proc root_buffer {clock} {
+    set iterms [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]
+    if {[llength $iterms] != 1} { return NULL }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match ${clock}_delay* [$inst getName]]} { return NULL }
+    return $inst
+}
+
+# Adds a delay buffer next to the clock port, or takes the one there out
+# (direction 1 or -1). The buffers are kept out of timing repair.
+proc shift_root {clock direction} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    if {$direction > 0} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+        set place [list [expr {double([$port_box xMin]) / $dbu}] [expr {$::core_margin + 2 * $::row_height}]]
+        set_dont_touch [insert_buffer -net [get_nets [$root getName]] -buffer_cell $::clock_delay_cell \
+                            -buffer_name ${clock}_delay -net_name ${clock}_delay -location $place]
+        return
+    }
+    set inst [root_buffer $clock]
+    if {$inst eq "NULL"} { error "no delay buffer behind the port $clock" }
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $root
+        $load setDoNotTouch $kept
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Insertion delay and skew of each clock, and of the registers at its ports
+proc report_clock_trees {file clock_ports} {
+    set report [open $file w]
+    foreach corner {slow fast} {
+        set means {}
+        dict for {clock ports} $clock_ports {
+            lassign [clock_latencies $clock $corner] registers macros
+            set times [dict values $registers]
+            set clock_mean [mean $times]
+            dict set means $clock $clock_mean
+            puts $report [format "%-8s %-4s registers %5d  mean %.3f  min %.3f  max %.3f  skew %.3f ns" $clock $corner \
+                              [llength $times] $clock_mean [tcl::mathfunc::min {*}$times] \
+                              [tcl::mathfunc::max {*}$times] \
+                              [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+            dict for {pin time} $macros {
+                puts $report [format "%-8s %-4s macro %-40s %.3f ns, %+.3f from the mean" $clock $corner \
+                                  $pin $time [expr {$time - $clock_mean}]]
+            }
+            set by_instance {}
+            dict for {pin time} $registers {
+                dict set by_instance [string range $pin 0 [expr {[string last / $pin] - 1}]] $time
+            }
+            set offsets {}
+            foreach name [port_registers $ports] {
+                if {[dict exists $by_instance $name]} {
+                    lappend offsets [expr {[dict get $by_instance $name] - $clock_mean}]
+                }
+            }
+            if {[llength $offsets]} {
+                puts $report [format "%-8s %-4s port registers %4d  from the mean %+.3f to %+.3f ns" $clock $corner \
+                                  [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+            }
+        }
+        set clocks [dict keys $means]
+        puts $report [format "gap      %-4s %s - %s mean %+.3f ns" $corner {*}$clocks \
+                          [expr {[dict get $means [lindex $clocks 0]] - [dict get $means [lindex $clocks 1]]}]]
+    }
+    close $report
 }

@@ -31,7 +31,18 @@ set core_polygon [list $core_left $core_bottom $core_right $core_bottom $core_ri
                       $core_notch_x $core_notch_y $core_notch_x $core_top $core_left $core_top]
 initialize_floorplan -site $site_name -die_area $die_polygon -core_area $core_polygon
 
+# Tracks
+# The platform's tracks on Metal1 to Metal5 miss the pins of the cells, which
+# lie on the site width across and on a ninth of the row height upwards. Those
+# layers get tracks on that grid instead, so that fewer pins need an off-track
+# access in detailed routing.
 source $env(PLATFORM_DIR)/make_tracks.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach layer_name $cell_track_layers {
+    odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer_name]]
+    make_tracks $layer_name -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 
 # Notch keep-out
@@ -39,8 +50,6 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer
 # the router and the grid generator also work in the bounding box, so every
 # layer is obstructed over the notch and the core margin around it, and the
 # placer gets a hard blockage there.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set keepout [list [expr {round(($notch_x - $core_margin) * $dbu)}] [expr {round(($notch_y - $core_margin) * $dbu)}] \
                   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]

@@ -31,6 +31,7 @@ export DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 export SDC_FUNC := constraints/func.sdc
 export FLOW_DIR
+export FLOW_BUILD
 export DESIGN_TOP
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export RESULTS_DIR := $(FLOW_BUILD)/results
@@ -45,6 +46,8 @@ STAMP = python3 $(FLOW_DIR)/stamp.py
 logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
 
 .PHONY: synth synth-units outline floorplan place layout-picture ci-flow check-placed check-placed-bad flow-checks
+.PHONY: cts route eco gds layout
+.PHONY: equiv equiv-synth early
 FORCE:
 
 # Synthesis
@@ -122,6 +125,56 @@ layout-picture: $(RESULTS_DIR)/7_repair.odb
 	$(call logged,$(LOG_DIR)/picture.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/7_repair.def \
 	    PICTURE_PNG=doc/layout_placed.png PICTURE_WIDTH=800 openroad -no_splash -exit $(FLOW_DIR)/picture.tcl)
 
+# Clock tree, routing and the ECO stage, outside CI
+$(eval $(call stage_stamp,8_cts,$(RESULTS_DIR)/7_repair.sha,$(FLOW_DIR)/cts.tcl))
+$(eval $(call stage_stamp,9_groute,$(RESULTS_DIR)/8_cts.sha,$(FLOW_DIR)/groute.tcl))
+$(eval $(call stage_stamp,10_route,$(RESULTS_DIR)/9_groute.sha,$(FLOW_DIR)/route.tcl))
+$(eval $(call stage_stamp,11_eco,$(RESULTS_DIR)/10_route.sha,$(FLOW_DIR)/eco.tcl))
+
+$(RESULTS_DIR)/8_cts.odb: $(RESULTS_DIR)/8_cts.sha | $(RESULTS_DIR)/7_repair.odb
+	$(call logged,$(LOG_DIR)/8_cts.log,$(call pnr_stage,$(FLOW_DIR)/cts.tcl))
+	@cat $(REPORTS_DIR)/8_cts.rpt $(REPORTS_DIR)/8_cts_clocks.rpt
+
+$(RESULTS_DIR)/9_groute.odb: $(RESULTS_DIR)/9_groute.sha | $(RESULTS_DIR)/8_cts.odb
+	$(call logged,$(LOG_DIR)/9_groute.log,$(call pnr_stage,$(FLOW_DIR)/groute.tcl))
+	@cat $(REPORTS_DIR)/9_groute.rpt $(REPORTS_DIR)/9_groute_clocks.rpt
+
+$(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.sha | $(RESULTS_DIR)/9_groute.odb
+	$(call logged,$(LOG_DIR)/10_route.log,$(call pnr_stage,$(FLOW_DIR)/route.tcl))
+	@cat $(REPORTS_DIR)/10_route.rpt
+
+# The ECO stage writes the final database, DEF and netlist, also when it has
+# nothing to mend.
+$(RESULTS_DIR)/11_eco.odb $(FLOW_BUILD)/final.def &: $(RESULTS_DIR)/11_eco.sha | $(RESULTS_DIR)/10_route.odb
+	$(call logged,$(LOG_DIR)/11_eco.log,$(call pnr_stage,$(FLOW_DIR)/eco.tcl))
+	@cat $(REPORTS_DIR)/11_eco.rpt
+
+# GDS, with the cells' and SRAMs' layouts from the kit
+STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_DIR)/stream.py
+	$(call logged,$(LOG_DIR)/12_gds.log,klayout -zz -r $(FLOW_DIR)/stream.py \
+	    -rd design_def=$(FLOW_BUILD)/final.def -rd output_gds=$@ -rd technology=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd gds_files="$(STREAM_GDS)")
+	@grep '^stream.py:' $(LOG_DIR)/12_gds.log
+
+# Picture of the routed design
+doc/layout.png: $(FLOW_BUILD)/final.def $(FLOW_DIR)/picture.tcl
+	$(call logged,$(LOG_DIR)/picture_routed.log,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_ROUTED=1 openroad -no_splash -exit $(FLOW_DIR)/picture.tcl)
+
+cts: $(RESULTS_DIR)/8_cts.odb
+
+route: $(RESULTS_DIR)/10_route.odb
+
+eco: $(RESULTS_DIR)/11_eco.odb
+
+gds: $(FLOW_BUILD)/final.gds
+
+layout: gds doc/layout.png
+
 # CI: checks of the placed design
 CHECK_PLACED = python3 $(FLOW_DIR)/check_placed.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 BAD_CASE_DIR := tests/cases/check_placed_bad
@@ -153,3 +206,67 @@ check-placed-bad:
 	done
 
 ci-flow: flow-checks check-placed check-placed-bad
+
+# Equivalence of the netlists and the RTL
+# The layout adds the scan chains, so scan_en and test_mode are held at 0 and
+# the scan outputs are compared in neither design.
+EQUIV_DIR := build/equiv
+EQUIV_CLOCKS := core_clk axi_clk
+EQUIV_HELD := scan_en=0 test_mode=0
+LAYOUT_PORTS := scan_out
+EQUIV_LIBERTY := $(SLOW_LIB_STDCELL) $(SLOW_LIB_MACROS)
+EQUIV_BUDGET_S := 1800
+EQUIV_NAME ?= placed
+PLACED_NETLIST ?= $(RESULTS_DIR)/7_repair.v
+DROP_PORTS = python3 $(FLOW_DIR)/drop_ports.py $(foreach port,$(LAYOUT_PORTS),--port $(port))
+
+$(RESULTS_DIR)/7_repair.v: $(RESULTS_DIR)/7_repair.odb $(FLOW_DIR)/netlist.tcl
+	$(call logged,$(LOG_DIR)/netlist.log,$(call pnr_stage,$(FLOW_DIR)/netlist.tcl))
+
+$(EQUIV_DIR)/design.tcl: $(SYNTH_DIR)/inputs.sha
+	python3 $(FLOW_DIR)/design_tcl.py $(DESIGN_JSON) $@
+
+$(EQUIV_DIR)/reference/$(DESIGN_TOP).v: $(EQUIV_DIR)/design.tcl tools/equiv_ref.tcl
+	$(call logged,$(LOG_DIR)/equiv_reference.log,$(call equiv_reference,$<,$@,$(LAYOUT_PORTS)))
+
+$(EQUIV_DIR)/synth/hints/hints.lec: $(EQUIV_DIR)/design.tcl tools/equiv_hints.tcl
+	$(call logged,$(LOG_DIR)/equiv_hints.log,$(call equiv_hints,$<,$(EQUIV_DIR)/synth))
+
+EQUIV_INPUTS := $(EQUIV_DIR)/reference/$(DESIGN_TOP).v $(EQUIV_DIR)/synth/hints/hints.lec
+
+# $(call prove,TEMPLATE,NAME,GOLDEN,NETLIST): the checker's inputs lie one
+# folder below its job
+define prove
+@mkdir -p $(EQUIV_DIR)/$(2)
+$(DROP_PORTS) $(4) $(EQUIV_DIR)/$(2)/$(DESIGN_TOP).v
+@$(call equiv_job,$(1),$(EQUIV_DIR)/$(2).yaml,$(3),$(2)/$(DESIGN_TOP).v,$(2).json,synth/hints)
+$(call logged,$(LOG_DIR)/equiv_$(2).log,$(call equiv_check,$(EQUIV_DIR)/$(2).yaml))
+@echo "$(2): $$($(call equiv_verdict,$(LOG_DIR)/equiv_$(2).log))"
+endef
+
+equiv-synth: $(EQUIV_INPUTS) $(NETLIST)
+	$(call prove,rtl,synthesized,reference/$(DESIGN_TOP).v,$(NETLIST))
+
+# The placed netlist is proved against the synthesized one, flop by flop, and
+# so against the RTL. A direct proof against the RTL found no answer in ten
+# minutes, where the two steps take under a minute.
+equiv: equiv-synth $(PLACED_NETLIST)
+	$(call prove,layout,$(EQUIV_NAME),synthesized/$(DESIGN_TOP).v,$(PLACED_NETLIST))
+
+# Early sign-off of the placed design
+# Constraints and taps only, so SIGNOFF PARTIAL is the best verdict there is.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/saic_eq.toml
+EARLY_DIR := build/signoff/early
+
+early: $(RESULTS_DIR)/7_repair.odb
+	@mkdir -p $(LOG_DIR)
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(RESULTS_DIR)/7_repair.def --out $(EARLY_DIR) \
+	    > $(LOG_DIR)/early.log 2>&1; status=$$?; \
+	cat $(LOG_DIR)/early.log; \
+	verdict=$$(grep '^SIGNOFF ' $(LOG_DIR)/early.log | tail -n 1); \
+	case "$$status $$verdict" in \
+	    "0 SIGNOFF PARTIAL "*) ;; \
+	    *) echo "early sign-off failed with exit $$status: $${verdict:-no verdict}"; exit 1 ;; \
+	esac
+

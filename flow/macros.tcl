@@ -91,6 +91,15 @@ set gap_bottom [expr {round($lower_y * $dbu)}]
 set gap_top [expr {round(($upper_y + $buffer_height) * $dbu)}]
 odb::dbBlockage_create $block $gap_left $gap_bottom $gap_right $gap_top
 
+# The row pieces that the halos leave inside the gap hold no cells, and the
+# grid generator cannot reach them, so they go.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_left && [$box xMax] <= $gap_right} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Pin edge keep-outs
 foreach inst $macros {
     set box [$inst getBBox]

@@ -5,9 +5,22 @@ open_stage 6_place
 
 set_dont_use $layout_dont_use
 
-# scan_en is left free here, so that the shift paths get hold repair too.
-# The sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
+free_scan_ports
+
+# Port buffers
+# The sign-off wants a buffer between every port that switches and the logic.
+# buffer_ports leaves out the outputs that the functional constraints hold
+# constant, scan_out behind its test_mode gate. Those get theirs one by one,
+# kept out of the repairs, which would take them out again.
+buffer_ports
+set block [ord::get_db_block]
+set gate_buffers {}
+foreach port [get_ports $gated_outputs] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    lappend gate_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+                              -buffer_name port_buffer -net_name port_net]
+}
+set_dont_touch $gate_buffers
 
 estimate_parasitics -placement
 repair_design -case_ports

@@ -14,7 +14,7 @@ set macro_masters {
     soft_store RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 set sample_buffer_channel 80.0
-set sample_buffer_column_gap 10.0
+set sample_buffer_column_gap 60.0
 set macro_halo_x 10.0
 set macro_halo_y 5.0
 # Only repair buffers may stand right at a macro's pin edge, so that its
@@ -28,6 +28,9 @@ set pin_layer_west Metal3
 # Routing layers
 set signal_min_layer Metal2
 set signal_max_layer Metal5
+set cell_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 
 # Power grid
 set rail_width 0.44
@@ -59,7 +62,37 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.60
 
 # Repair
+set gated_outputs {scan_out[*]}
+set port_buffer_cell sg13g2_buf_2
 set setup_margin 0.0
 # Hold into the SRAM inputs needed this margin to pass at sign-off.
 set hold_margin 0.10
 set max_utilization 80
+
+# Clock tree
+set clock_cluster_size 8
+set clock_delay_cell sg13g2_buf_2
+set clock_gap_limit 0.1
+set clock_ports {
+    core_clk {s_axis_* m_axis_*}
+    axi_clk {s_axil_* irq}
+}
+
+# Global routing
+# Less of Metal2 and Metal3 for global routes leaves the detailed router room
+# at the pins, which shortened its run to under half on a flat block of this
+# size against one reduction of 0.2 on every layer.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed routing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Detailed routing takes up to 80 ps of the hold margin, and the sign-off
+# reads hold about 30 ps worse than the router's own extraction, so the
+# routed design gets its hold repaired up to the margin again. Setup is
+# mended only where it fails.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.10
