@@ -224,6 +224,7 @@ $(RESULTS_DIR)/7_repair.v: $(RESULTS_DIR)/7_repair.odb $(FLOW_DIR)/netlist.tcl
 	$(call logged,$(LOG_DIR)/netlist.log,$(call pnr_stage,$(FLOW_DIR)/netlist.tcl))
 
 $(EQUIV_DIR)/design.tcl: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(dir $@)
 	python3 $(FLOW_DIR)/design_tcl.py $(DESIGN_JSON) $@
 
 $(EQUIV_DIR)/reference/$(DESIGN_TOP).v: $(EQUIV_DIR)/design.tcl tools/equiv_ref.tcl

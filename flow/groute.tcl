@@ -12,7 +12,11 @@ free_scan_ports
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports_dir/9_groute_congestion.rpt
+# The router writes its congestion report only where gcells overflow, so an
+# old one goes first.
+set congestion_report $reports_dir/9_groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $reports_dir/9_groute_before_repair.rpt
 report_worst_slack -max
@@ -65,7 +69,7 @@ if {[worst_gap $gaps] > $clock_gap_limit} {
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/9_groute_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 check_placement
 global_connect
 estimate_parasitics -global_routing
@@ -79,3 +83,13 @@ foreach clock {core_clk axi_clk} {
 report_checks -path_delay min -group_path_count 10 -format end > $reports_dir/9_groute_hold_ends.rpt
 
 save_stage 9_groute
+
+set overflows 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflows [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+}
+set report [open $reports_dir/9_groute.rpt a]
+puts $report "congested_gcell_edges $overflows"
+close $report
