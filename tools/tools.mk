@@ -43,3 +43,11 @@ equiv_check = cd "$$(realpath $(dir $(1)))" && $(EQUIV) --config $(notdir $(1))
 
 # $(call equiv_verdict,LOG)
 equiv_verdict = grep -h "Verdict:" $(1) | tail -n 1 | sed "s/^.*Verdict: //"
+
+# Simulation of netlists, in four states
+SIM_THREADS := 4
+SIM_TIMEOUT_S := 300
+
+# $(call sim_run,FILE_LIST,TOP,INCLUDE_DIR,SEED,LOG): kit models without their timing
+sim_run = timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $(1) --top $(2) -I $(3) -DFUNCTIONAL -nospecify \
+    --seed $(4) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(5) 2>&1
