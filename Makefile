@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/saic_eq.toml
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include tb/netlist_sims.mk
 
 .PHONY: ci model unit docs lock bench mutants signoff-ci
 

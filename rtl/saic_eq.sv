@@ -239,10 +239,11 @@ module saic_eq #(
     .rd_data (sbuf_rd_data_p1_b1)
   );
 
-  // a bank is either filling or handed over, never both
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  // A bank is either filling or handed over, never both. The check waits for
+  // a known reset, since a four-state run starts with it unknown.
+  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
                    !((sbuf_wr_en[0] | sbuf_wr_en[1]) && sbuf_rd_en && !bank_select));
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
                    !((sbuf_wr_en[2] | sbuf_wr_en[3]) && sbuf_rd_en && bank_select));
 
   assign sbuf_rd_data_p0 = bank_select ? sbuf_rd_data_p0_b1 : sbuf_rd_data_p0_b0;
