@@ -551,6 +551,71 @@ The survivor store keeps the eight decision bits of symbol ``n`` at address
 the output stream. Writes have priority, and a two-word output buffer keeps
 the stream at one word per cycle between writes.
 
+Floorplan
+---------
+
+The die is the L outline itself: a bounding box of W x H with H = 0.75 W,
+less a north-east notch of 0.35 W by 0.45 H that belongs to the receive
+ADC. No cell, wire, strap or pin of the block lies in the notch, on any
+layer. The core is the die less 10 um on every edge, the notch edges
+included, so its area is::
+
+    A_core = (W - 20)(H - 20) - 0.35 W x 0.45 H     (um)
+
+Utilization is the placed cell area (scan flops and repair buffers in,
+clock tree not yet built) plus the macro area, over the L core. The outline
+was fixed at RTL freeze from the cell area measured after placement and
+repair on the provisional outline, 1,089,934 um2, with 326,059 um2 of
+macros: 53% needs an L core of 2,671,685 um2, and W is rounded up to a
+multiple of 4 um.
+
+=========================  ===================
+quantity                   frozen value
+=========================  ===================
+W x H                      2,084 x 1,563 um
+notch corner (x, y)        1,354.6, 859.65 um
+bounding box               3,257,292 um2
+L core                     2,671,729 um2
+=========================  ===================
+
+The data flow runs from west to east. The four sample buffers form a
+2 x 2 block at the west end of the north arm, the upper row in R0 and the
+lower row in MX, so that all four pin edges face one 80 um channel that
+holds their wrapper flops. The two columns stand 60 um apart. The
+cross-correlation store lies along the south edge at its west end in MX,
+pins up towards the correlator. The soft and survivor stores stand against
+the east edge of the south-east arm with the detector between them, the
+soft store lower, next to the soft stream pins. The QR engine, the filter
+and back-substitution fill the middle of the south band. Every macro keeps
+a halo of 10 um at its sides and 5 um at its ends, and only repair buffers
+may stand within 15 um of its pin edge.
+
+The sample stream pins lie on the west edge just below the sample buffers
+(Metal3). Every other pin lies on the south edge (Metal2), between the
+cross-correlation store and the soft store, with the clock and reset pins
+near the middle. No pin lies on the north edge, the east edge or the notch.
+Signals use Metal2 to Metal5, with Metal1 inside the cells.
+
+The power grid has Metal1 rails along the rows (0.44 um), TopMetal1 straps
+of 4 um every 75.6 um for each net over the whole L but the notch, and
+Metal5 straps of 2 um every 151.2 um over the logic. Over each SRAM, Metal5
+straps of 2 um every 20 um cross its Metal4 supply pins. The TopMetal1
+straps are the block's supply pins. The chip feeds them from its TopMetal2
+straps, which the static IR analysis takes to run east to west every
+150 um for each net, VDD at y = 75 + 150 k um and VSS at y = 150 k um.
+The IR-drop limit of 2% per rail belongs to this level alone, because the
+design is one flat level.
+
+Both clock trees are built with leaf clusters of at most 8 sinks, to keep
+the cell library's fanout limit. The SRAM clock pins are sinks of the
+``core_clk`` tree beside its registers. ``axi_clk`` has about a hundred
+sinks and comes out shallower, so delay buffers next to its port bring its
+mean insertion delay to within 100 ps of ``core_clk``'s at both corners.
+
+The design is one level with no hardened partition, so timing across a
+hierarchy (a flat run over the partitions' netlists and parasitics) does not
+apply. The sign-off times the whole block flat.
+
 Test
 ----
 
@@ -558,6 +623,9 @@ Full scan with eight chains: seven on ``core_clk`` and one on ``axi_clk``,
 so no chain crosses a clock. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. No
 chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, one for each register
-enable of 16 or more flops, with the test enable driven by ``scan_en``.
+``sg13g2_slgcp_1``, one for each register enable of 16 or more flops, with
+the test enable driven by ``scan_en``. Synthesis infers them from the
+enables (443 gates at T = 2), and the layout ties their test enables to
+``scan_en``. The ``clock_gate`` wrapper holds the same cell for a gate
+written into the RTL, and no unit instantiates it yet.
 ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.

@@ -6,13 +6,16 @@ The die is a W x H box with H = 0.75 W, less a north-east notch of 0.35 W by
 its area is (W - 20)(H - 20) - 0.35 W x 0.45 H. W is the smallest multiple of
 the step for which the cells and macros fill the target share of that core.
 
-The cell area comes from the synthesized netlist with two allowances on top:
-each flip-flop grows to its scan twin, and placement repair adds a share of
-the logic area. Without a netlist, the plan's estimate is used.
+At RTL freeze the cell area is measured on the placed and repaired DEF
+(scan flops and repair buffers in, no clock tree yet). Before that it comes
+from the synthesized netlist with two allowances on top: each flip-flop grows
+to its scan twin, and placement repair adds a share of the logic area.
+Without either, the plan's estimate is used.
 """
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -71,6 +74,7 @@ def solve_width(area):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="placed_def", help="placed and repaired DEF")
     parser.add_argument("--netlist", help="synthesized netlist")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files")
     parser.add_argument("--macro-prefix", default="RM_IHPSG13_", help="masters that count as macros")
@@ -81,7 +85,28 @@ def main():
     args = parser.parse_args()
 
     macro_area = 0.0
-    if args.netlist:
+    if args.placed_def:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        from layout_data import Def, Lef
+        lef = Lef(args.lef)
+        layout = Def(args.placed_def)
+        cell_area = 0.0
+        missing = set()
+        for component in layout.components.values():
+            cell = lef.cells.get(component["master"])
+            if cell is None:
+                missing.add(component["master"])
+                continue
+            area = cell["width"] * cell["height"]
+            if cell["class"].startswith("BLOCK"):
+                macro_area += area
+            elif not cell["class"].startswith(("CORE SPACER", "CORE WELLTAP")):
+                cell_area += area
+        if missing:
+            sys.exit(f"outline.py: no LEF cell for {', '.join(sorted(missing))}")
+        source = f"placed DEF {args.placed_def}"
+        notes = ["cells as placed and repaired, scan flops included, before the clock tree"]
+    elif args.netlist:
         sizes = read_lef_sizes(args.lef)
         counts = count_masters(args.netlist)
         unknown = sorted(name for name in counts if name not in sizes)
