@@ -9,8 +9,9 @@ SIGNOFF_CONFIG := signoff/saic_eq.toml
 
 include flow/flow.mk
 include tb/netlist_sims.mk
+include flow/grid_checks.mk
 
-.PHONY: ci model unit docs lock bench mutants signoff-ci
+.PHONY: ci model unit docs lock bench mutants signoff-ci signoff signoff-run
 
 # Model and its cases
 model:
@@ -22,7 +23,7 @@ unit:
 
 # Documents are plain reStructuredText
 docs:
-	@for doc in README.rst doc/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
+	@for doc in README.rst doc/*.rst runs/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
 	    $(PYTHON) -m docutils --halt=warning $$doc /dev/null || exit 1; \
 	done
 	@echo "documents read without warnings"
@@ -35,7 +36,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist and the early
@@ -47,6 +48,37 @@ ci:
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The whole sign-off, outside CI: the layout rebuilt from nothing to GDS,
+# the sign-off command with every check in both modes at every corner, and
+# the project's own checks of what the command does not judge. Every step
+# runs even when an earlier one fails, except that nothing runs without a
+# layout.
+SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := build/signoff/saic_eq.log
+OWN_CHECKS := scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl check-placed check-final \
+              clock-report clock-report-bad current-density current-density-bad
+
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -v --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(SIGNOFF_LOG); \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1); \
+	echo "$${verdict:-no verdict, see $(SIGNOFF_LOG)}"; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
+
+signoff:
+	rm -rf build/synth build/flow build/equiv build/sims
+	$(MAKE) --no-print-directory layout layout-picture power-sources
+	@passed=0; failed=0; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_OUT=$(SIGNOFF_OUT); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

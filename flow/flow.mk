@@ -45,8 +45,8 @@ STAMP = python3 $(FLOW_DIR)/stamp.py
 # $(call logged,LOG,COMMAND): the command's output goes to the log, and its tail to the terminal on failure
 logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
 
-.PHONY: synth synth-units outline floorplan place layout-picture ci-flow check-placed check-placed-bad flow-checks
-.PHONY: cts route eco gds layout
+.PHONY: synth synth-units outline outline-freeze floorplan place layout-picture ci-flow check-placed check-placed-bad flow-checks
+.PHONY: cts route eco gds layout clock-report clock-report-bad check-final power-sources
 .PHONY: equiv equiv-synth early
 FORCE:
 
@@ -76,6 +76,12 @@ synth-units: $(SYNTH_DIR)/inputs.sha
 outline: $(NETLIST)
 	python3 $(FLOW_DIR)/outline.py --netlist $(NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) \
 	    --output $(FLOW_DIR)/outline.tcl
+
+# The frozen outline, from the cell area as placed and repaired on the
+# provisional one. Run once at RTL freeze; the result is committed.
+outline-freeze: $(RESULTS_DIR)/7_repair.odb
+	python3 $(FLOW_DIR)/outline.py --def $(RESULTS_DIR)/7_repair.def --frozen \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --output $(FLOW_DIR)/outline.tcl
 
 # Layout stages
 # $(call stage_stamp,STAGE,PREVIOUS_STAMP,INPUTS)
@@ -207,6 +213,15 @@ check-placed-bad:
 
 ci-flow: flow-checks check-placed check-placed-bad
 
+# The same check on the routed layout, whose utilization counts the clock
+# tree and the hold buffers too
+check-final: $(FLOW_BUILD)/final.def
+	$(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/outline.tcl --def $(FLOW_BUILD)/final.def
+
+# Feed points of the IR analysis, from the routed grid
+power-sources: $(FLOW_BUILD)/final.def
+	python3 $(FLOW_DIR)/power_sources.py --def $(FLOW_BUILD)/final.def --output signoff/saic_eq_power.toml
+
 # Equivalence of the netlists and the RTL
 # The layout adds the scan chains, so scan_en and test_mode are held at 0 and
 # the scan outputs are compared in neither design.
@@ -271,3 +286,28 @@ early: $(RESULTS_DIR)/7_repair.odb
 	    *) echo "early sign-off failed with exit $$status: $${verdict:-no verdict}"; exit 1 ;; \
 	esac
 
+
+# Clock trees of the final layout, with the sign-off run's parasitics
+SIGNOFF_OUT ?= build/signoff/saic_eq
+CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
+CLOCK_REPORT_FILE ?= $(REPORTS_DIR)/clock_trees.rpt
+
+clock-report:
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(call logged,$(LOG_DIR)/clock_report.log,CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) \
+	    CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) \
+	    $(call pnr_stage,$(FLOW_DIR)/clock_report.tcl))
+	@cat $(CLOCK_REPORT_FILE)
+
+# The same script on the placed design, which has no clock tree yet, must fail
+clock-report-bad: $(RESULTS_DIR)/7_repair.odb
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@if CLOCK_REPORT_ODB=$(RESULTS_DIR)/7_repair.odb CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    CLOCK_REPORT_FILE=$(REPORTS_DIR)/clock_trees_bad.rpt $(call pnr_stage,$(FLOW_DIR)/clock_report.tcl) \
+	    > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
+	    echo "clock report passed a layout without clock trees"; exit 1; \
+	elif ! grep -q "^check tree/.*FAIL" $(REPORTS_DIR)/clock_trees_bad.rpt; then \
+	    echo "clock report did not run on the placed design"; tail -n 20 $(LOG_DIR)/clock_report_bad.log; exit 1; \
+	else \
+	    grep "FAIL" $(REPORTS_DIR)/clock_trees_bad.rpt; \
+	fi

@@ -1,7 +1,12 @@
 # Sign-off of saic_eq, one flat level
-include = "signoff/saic_eq.limits.toml"
+include = ["signoff/saic_eq.limits.toml", "signoff/saic_eq_power.toml"]
 design = "design.json"
 patience = 3
+
+# axi_clk is core_clk divided by two in the chip, with its rising edges on
+# every other rising edge of core_clk, so the two keep a fixed phase and the
+# paths between them are timed as single-cycle paths.
+related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "build/synth/saic_eq.v"
@@ -31,14 +36,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan-out gates are added in the layout"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every access is answered OKAY, unmapped addresses included (interface, sections Ports and Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+         "s_axil_wstrb[3]"]
+reason = "no register has a field above bit 19 (interface, section Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "raw resets reach only the two reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset pins straight to the flops, held inactive in shift"
