@@ -76,7 +76,7 @@ signoff:
 	rm -rf build/synth build/flow build/equiv build/sims
 	$(MAKE) --no-print-directory layout layout-picture power-sources
 	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run views $(OWN_CHECKS); do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step SIGNOFF_OUT=$(SIGNOFF_OUT); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \

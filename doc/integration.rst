@@ -62,6 +62,35 @@ output.
 Power
 -----
 
-The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``. The chip
-feeds them from its TopMetal2 straps at a 150 um pitch. TopMetal2 over the
-block belongs to the chip, and the notch belongs to the receive ADC.
+The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide
+and running north to south, one of each net every 75.6 um. The chip feeds
+them from its TopMetal2 straps at a 150 um pitch for each net. The block's
+static IR analysis takes those straps to run east to west with ``VDD`` at
+y = 75 + 150 k um and ``VSS`` at y = 150 k um in block coordinates, and
+feeds the grid only where they cross. TopMetal2 over the
+block belongs to the chip, and the notch belongs to the receive ADC. The
+block is one flat level, and its analysis holds it to the whole limit of
+2% per rail.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the
+final layout and the sign-off run's extraction:
+
+=============================  ===============================================
+file                           contents
+=============================  ===============================================
+``saic_eq.gds``                layout with the cells' and SRAMs' own layouts
+``saic_eq.lef``                abstract: outline, pins, obstructions
+``saic_eq_slow.lib``           timing model at 1.08 V, 125 C
+``saic_eq_fast.lib``           timing model at 1.32 V, -40 C
+``saic_eq.v``                  routed netlist
+``*.spef``                     parasitics at the slow and the fast corner
+``saic_eq.sdc``                functional constraints as resolved on the layout
+=============================  ===============================================
+
+Each timing model is written in a session with only its own corner loaded,
+and without the constraints' driving cell, so its input arcs are the bare
+pin arcs and the chip's own drivers time them. The models rest on the
+SRAMs' Liberty views as the kit ships them.

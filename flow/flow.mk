@@ -46,7 +46,7 @@ STAMP = python3 $(FLOW_DIR)/stamp.py
 logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
 
 .PHONY: synth synth-units outline outline-freeze floorplan place layout-picture ci-flow check-placed check-placed-bad flow-checks
-.PHONY: cts route eco gds layout clock-report clock-report-bad check-final power-sources
+.PHONY: cts route eco gds layout clock-report clock-report-bad check-final power-sources views
 .PHONY: equiv equiv-synth early
 FORCE:
 
@@ -311,3 +311,21 @@ clock-report-bad: $(RESULTS_DIR)/7_repair.odb
 	else \
 	    grep "FAIL" $(REPORTS_DIR)/clock_trees_bad.rpt; \
 	fi
+
+# Hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners,
+# netlist, SPEF and constraints, from the final layout and the sign-off run's
+# extraction
+VIEWS_DIR := build/views
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_BUILD)/final.odb VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+    VIEWS_SPEF_SLOW=slow_1p08V_125C.spef VIEWS_SPEF_FAST=fast_1p32V_m40C.spef
+
+views: $(FLOW_BUILD)/final.gds
+	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "no extraction in $(SIGNOFF_OUT)"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in layout constraints slow fast; do \
+	    $(call logged,$(LOG_DIR)/views_$$corner.log,$(VIEWS_ENV) VIEWS_CORNER=$$corner \
+	        $(call pnr_stage,$(FLOW_DIR)/views.tcl)) || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/saic_eq.gds
+	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
