@@ -4,8 +4,7 @@ Layout runs
 Every run is made by the make targets from committed files. Timing is at
 the slow corner (1.08 V, 125 C) for setup and the fast corner for hold,
 with 5% derates and 200 ps setup uncertainty. Placement figures use ideal
-clocks; routed figures are the sign-off command's, with extracted
-parasitics.
+clocks.
 
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 run                                       stage       WNS (ns)   TNS (ns)  hold f/s (ns)   overflow  DRC    area (um2)  cells
@@ -15,7 +14,32 @@ reset bypass as mux cell (stand-in AXI)   placement   +0.459     0         +0.10
 commit 0216b31                            placement   +0.468     0         +0.100/+0.170   n/a       n/a    1,089,934   66,818
 commit 0216b31                            CTS         +0.441     0         +0.100/+0.168   n/a       n/a    1,111,472   68,121
 commit 0216b31                            route, ECO  +0.315     0         +0.107/+0.346   0         0      1,111,931   68,528
+frozen outline, commit 2042af6            placement   +0.526     0         +0.100/+0.191   n/a       n/a    1,091,804   67,020
+frozen outline, commit 2042af6            CTS         +0.488     0         +0.100/+0.188   n/a       n/a    1,113,993   67,819
+frozen outline, commit 2042af6            global rt   +0.494     0         +0.100/+0.210   0         n/a    1,115,148   67,911
+frozen outline, commit 2042af6            route       +0.492     0         +0.042/+0.133   0         n/a    1,115,148   67,911
+frozen outline, commit 2042af6            ECO         +0.492     0         +0.131/+0.325   0         n/a    1,118,153   68,284
+sign-off, first whole run (2042af6)       sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
+make signoff, commit 89575b5              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
-The reset bypass run has its own record, Placement: reset bypass built
-from gates.
+Rows at the flow's stages come from its own reports, with the router's
+extraction after routing. Sign-off rows, and the route and ECO row of commit
+``0216b31``, are the sign-off command's, with its own extraction. DRC
+counts the KLayout deck's markers. Each run that decided something has a
+record:
+
+=======================================  ==============================================
+record                                   run
+=======================================  ==============================================
+Placement: reset bypass built from       reset bypass of gates, before the AXI unit
+gates
+Outline frozen at RTL freeze             frozen outline, placement to ECO
+Sign-off: first whole run                first whole run, and its fixes
+Sign-off: make signoff on the frozen     make signoff, commit 89575b5
+outline
+=======================================  ==============================================
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
+the run of ``make signoff`` above, and holds the main figures that later
+runs are held to within 2%.
