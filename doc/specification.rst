@@ -628,4 +628,7 @@ the test enable driven by ``scan_en``. Synthesis infers them from the
 enables (443 gates at T = 2), and the layout ties their test enables to
 ``scan_en``. The ``clock_gate`` wrapper holds the same cell for a gate
 written into the RTL, and no unit instantiates it yet.
-``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``.
+``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``. The layout's
+repair builds a buffer tree on ``scan_en`` with at most 8 loads a buffer.
+In the routed block the chains hold 1,235 or 1,236 flops on ``core_clk``
+and 98 on ``axi_clk``, 8,745 in all.
