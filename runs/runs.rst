@@ -21,6 +21,7 @@ frozen outline, commit 2042af6            route       +0.492     0         +0.04
 frozen outline, commit 2042af6            ECO         +0.492     0         +0.131/+0.325   0         n/a    1,118,153   68,284
 sign-off, first whole run (2042af6)       sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 make signoff, commit 89575b5              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
+make signoff, commit c3ea5a8              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -36,7 +37,7 @@ Placement: reset bypass built from       reset bypass of gates, before the AXI u
 gates
 Outline frozen at RTL freeze             frozen outline, placement to ECO
 Sign-off: first whole run                first whole run, and its fixes
-Sign-off: make signoff on the frozen     make signoff, commit 89575b5
+Sign-off: make signoff on the frozen     make signoff, commits 89575b5 and c3ea5a8
 outline
 =======================================  ==============================================
 

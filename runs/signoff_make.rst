@@ -64,7 +64,12 @@ five survivors are traced in ``signoff/pending`` as changing nothing at the
 ports. The command's proof did not decide them within its time-out, also
 with ten times the patience.
 
+A second ``make signoff`` on commit ``c3ea5a8``, which adds the hand-off
+views as a step, gave the same figures: ``SIGNOFF OPEN``, 29 checks passed
+(``record`` now among them, 16 of 16 figures within 2% of
+``runs/signoff.csv``), mutants open at 25 of 30, and 12 of 13 steps passed,
+the views included. It took 28 minutes.
+
 Not checked: metal density (left to the chip's fill), and the SRAMs' inside
 (black boxes for DRC). Timing rests on the SRAMs' Liberty views as the kit
-ships them. The hand-off views were not part of this run; ``make views``
-was added afterwards and is now a step of ``make signoff``.
+ships them.
