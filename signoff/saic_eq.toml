@@ -52,18 +52,3 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "raw resets reach only the two reset synchronizers"
-
-# The outline frozen at RTL freeze (specification, section Floorplan)
-[[goal]]
-figure = "die_width_um"
-min = 2084.0
-max = 2084.0
-
-[[goal]]
-figure = "die_height_um"
-min = 1563.0
-max = 1563.0
-
-[[goal]]
-figure = "die_area_um2"
-max = 3257292.0
