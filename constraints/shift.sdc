@@ -23,9 +23,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Test inputs held in shift
+# test_mode is static through a test, so it is held. scan_en is not: the
+# tester lowers it for the capture cycle and raises it again, so it gets the
+# tester's budget below like any other input, and its buffer tree to the scan
+# flops and the clock gates' test pins is timed. With scan_en free, the
+# functional paths are timed at the shift period too, which covers capture.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive during shift, and test_mode passes
 # them straight to the functional resets, so we hold them at 1.
@@ -57,3 +60,9 @@ set_input_delay {*}$axi_ref -max 10.0 $axi_inputs
 set_input_delay {*}$axi_ref -min 0.0 $axi_inputs
 set_output_delay {*}$axi_ref -max 10.0 $axi_outputs
 set_output_delay {*}$axi_ref -min 0.0 $axi_outputs
+
+# scan_en reaches registers of both clocks
+set_input_delay {*}$core_ref -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_ref -min 0.0 [get_ports scan_en]
+set_input_delay {*}$axi_ref -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$axi_ref -min 0.0 -add_delay [get_ports scan_en]

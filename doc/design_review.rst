@@ -3,7 +3,8 @@ Design review
 
 The plan went through two reviews before design work, each working
 concrete cases through it. Every finding below held for the plan as it
-stood and was fixed in the specification. The last
+stood and was fixed in the specification. Findings with an L came from a
+review of the first complete layout, after RTL freeze. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -91,6 +92,11 @@ yet on the integrated design, the README's list of open items says so.
      - lag 63 makes the last blind rows read addresses 156 to 210, which hold an older burst
      - lag 0 is buffer address 0; reads at or beyond the burst's length give 0
      - model and testbench case ``edges`` (lag 63)
+   * - L1
+     - medium
+     - ``scan_en`` held at 1 by case analysis in shift and at 0 in function, so no mode times its port, its buffer tree to about 8,700 scan flops and every clock gate's test pin, or the capture edge after the last shift
+     - in shift, ``scan_en`` gets the tester's 10 ns input budget against both clocks instead of a case value; ``test_mode`` stays a case, since it is static through a test
+     - sign-off slack check in shift mode at both corners
 
 R10 differs from the plan, which asked for two or three boundary
 multipliers. With the stage plan of the specification, three multipliers

@@ -520,11 +520,16 @@ dropped) flips a toggle flop, and the AXI side compares the toggle with its
 own last-seen copy. While either domain is in reset, the copy loads the
 toggle, so no event appears after a reset of either domain alone.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1 by case analysis, both clock ports carry 25 MHz (40 ns),
-the resets are held inactive, ``test_mode`` bypasses the reset
-synchronizers, and ``scan_en`` opens every clock gate. In ``func`` both
-test inputs are 0.
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1 by
+case analysis, since it is static through a test, both clock ports carry
+25 MHz (40 ns), the resets are held inactive and ``test_mode`` bypasses
+the reset synchronizers. ``scan_en`` is timed there as an input with the
+tester's 10 ns budget against both clocks, because the tester lowers it for
+each capture cycle. Its buffer tree to the scan flops and to the clock
+gates' test pins is then timed for setup and hold, and the functional paths
+are timed at the 40 ns tester clock, which covers the capture edge after
+the last shift. While ``scan_en`` is 1 it opens every clock gate. In
+``func`` both test inputs are 0.
 
 Memories
 --------

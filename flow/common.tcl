@@ -29,9 +29,10 @@ proc open_stage {previous} {
 }
 
 # The functional constraints hold scan_en and scan_in by case analysis. The
-# repairs free both and time scan_in for hold from its chain's clock, as the
-# shift constraints do, so that the shift paths get hold repair too. The
-# sign-off holds them in each mode itself.
+# repairs free both and time them for hold as the shift constraints do,
+# scan_in from its chain's clock and scan_en from both, so that the shift
+# paths and the scan_en tree get hold repair too. The sign-off times each
+# mode on its own constraints.
 proc free_scan_ports {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_in*]
@@ -41,6 +42,8 @@ proc free_scan_ports {} {
         set reference [expr {$chain < $::core_chains ? $core_reference : $axi_reference}]
         set_input_delay -min 0.0 {*}$reference [get_ports "scan_in\[$chain\]"]
     }
+    set_input_delay -min 0.0 {*}$core_reference [get_ports scan_en]
+    set_input_delay -min 0.0 {*}$axi_reference -add_delay [get_ports scan_en]
 }
 
 proc find_instances {master_pattern {name_pattern *}} {
