@@ -62,7 +62,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/signoff/saic_eq.log
 OWN_CHECKS := scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl check-placed check-final \
-              clock-report clock-report-bad current-density current-density-bad
+              clock-report clock-report-bad current-density current-density-bad check-lef check-lef-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))

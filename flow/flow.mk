@@ -313,19 +313,56 @@ clock-report-bad: $(RESULTS_DIR)/7_repair.odb
 	fi
 
 # Hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners,
-# netlist, SPEF and constraints, from the final layout and the sign-off run's
-# extraction
+# netlist, SPEF, the constraints of both modes and the model's vectors, from
+# the final layout and the sign-off run's extraction
 VIEWS_DIR := build/views
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_BUILD)/final.odb VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-    VIEWS_SPEF_SLOW=slow_1p08V_125C.spef VIEWS_SPEF_FAST=fast_1p32V_m40C.spef
+    VIEWS_SPEF_SLOW=slow_1p08V_125C.spef VIEWS_SPEF_FAST=fast_1p32V_m40C.spef VIEWS_SDC_DIR=constraints
+VECTOR_CASES := workload lengths edges config tsc
+
+.PHONY: pin-table check-lef check-lef-bad
 
 views: $(FLOW_BUILD)/final.gds
 	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "no extraction in $(SIGNOFF_OUT)"; exit 1; }
+	@test -f $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || { echo "no extraction in $(SIGNOFF_OUT)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in layout constraints slow fast; do \
-	    $(call logged,$(LOG_DIR)/views_$$corner.log,$(VIEWS_ENV) VIEWS_CORNER=$$corner \
+	@for view in layout func shift slow fast; do \
+	    $(call logged,$(LOG_DIR)/views_$$view.log,$(VIEWS_ENV) VIEWS_CORNER=$$view \
 	        $(call pnr_stage,$(FLOW_DIR)/views.tcl)) || exit 1; \
 	done
+	@grep '^abstract_outline.py:' $(LOG_DIR)/views_layout.log
 	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/saic_eq.gds
 	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/
+	rm -rf $(VIEWS_DIR)/vectors && mkdir -p $(VIEWS_DIR)/vectors
+	cp -r $(addprefix tests/cases/,$(VECTOR_CASES) README.rst) $(VIEWS_DIR)/vectors/
 	@ls -l $(VIEWS_DIR)
+
+# Pin table of the integration notes, from the routed layout and its views.
+# It reads what is there and never starts the layout.
+pin-table:
+	@python3 $(FLOW_DIR)/pin_table.py --def $(FLOW_BUILD)/final.def --liberty $(VIEWS_DIR)/saic_eq_slow.lib
+
+# The abstract against the outline and the routed pins
+CHECK_LEF = python3 $(FLOW_DIR)/check_lef.py
+LEF_BAD_DIR := tests/cases/check_lef_bad
+LEF_BAD_CASES := $(wildcard $(LEF_BAD_DIR)/*.lef)
+
+check-lef:
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/saic_eq.lef --def $(FLOW_BUILD)/final.def --outline $(FLOW_DIR)/outline.tcl
+
+# Each bad abstract names the check that must fail on it in its first line
+check-lef-bad:
+	@test -n "$(LEF_BAD_CASES)" || { echo "no bad abstracts found"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	@for case in $(LEF_BAD_CASES); do \
+	    check=$$(sed -n '1s/^# check: *\([a-z_]*\).*/\1/p' $$case); \
+	    log=$(LOG_DIR)/bad_lef_$$(basename $$case .lef).log; \
+	    if $(CHECK_LEF) --lef $$case --def $(LEF_BAD_DIR)/block.def --outline $(LEF_BAD_DIR)/outline.tcl \
+	        --only $$check > $$log 2>&1; then \
+	        echo "$$case: check $$check passed a bad abstract"; exit 1; \
+	    elif ! grep -q "^check $$check *FAIL" $$log; then \
+	        echo "$$case: check $$check did not run"; cat $$log; exit 1; \
+	    else \
+	        echo "$$case: $$(grep "^check $$check" $$log)"; \
+	    fi; \
+	done
