@@ -43,13 +43,19 @@ if {[llength $left]} {
 }
 
 # Clock gates open in shift
-# Synthesis ties the test enable of the gates that it infers.
+# Every gate comes from a clock_gate instance of the RTL, whose test enable
+# is scan_en already. A gate on any other net would hold its registers out of
+# the scan shift.
 set gates 0
+set stray {}
 foreach inst [find_instances $clock_gate_master] {
-    set test_enable [$inst findITerm SCE]
-    $test_enable disconnect
-    $test_enable connect $scan_enable
+    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+        lappend stray [$inst getName]
+    }
     incr gates
+}
+if {[llength $stray]} {
+    error "clock gates without scan_en on their test enable: [lrange $stray 0 9]"
 }
 puts "swapped $swapped flops, $gates clock gates on scan_en"
 

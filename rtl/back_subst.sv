@@ -9,6 +9,7 @@ module back_subst #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  start,
   output logic                  done,
   output logic                  busy,
@@ -208,9 +209,24 @@ module back_subst #(
     if (state == IDLE) begin
       recip_result_row <= INDEX_BITS'(N - 2);
     end else if (recip_out_valid && !recip_ready[0]) begin
-      recip_y1_q[recip_result_row] <= recip_y1;
-      recip_half_e_q[recip_result_row] <= recip_half_e;
       recip_result_row <= recip_result_row - INDEX_BITS'(1);
+    end
+  end
+
+  for (genvar row = 0; row < UNKNOWNS; row++) begin : g_recip
+    logic recip_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (state != IDLE && recip_out_valid && !recip_ready[0]
+                && recip_result_row == INDEX_BITS'(row)),
+      .scan_en (scan_en),
+      .gclk    (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk) begin
+      recip_y1_q[row] <= recip_y1;
+      recip_half_e_q[row] <= recip_half_e;
     end
   end
 
@@ -257,25 +273,54 @@ module back_subst #(
       read_last <= (solve_column == solve_row + INDEX_BITS'(1));
       read_row <= solve_row;
     end
-    if (read_valid) begin
-      u_operand <= (read_first) ? 16'sd2048 : u_q[read_column];
-    end
     multiply_first <= read_first;
     multiply_last <= read_last;
     multiply_row <= read_row;
     product_first <= multiply_first;
     product_last <= multiply_last;
     product_row <= multiply_row;
-    if (product_valid) begin
-      acc <= (product_first) ? 40'(lane0_product) : acc - 40'(lane0_product);
-    end
     acc_row <= product_row;
-    if (acc_complete) begin
-      an <= scale_acc(acc, recip_half_e_q[acc_row]);
-      y1_operand <= recip_y1_q[acc_row];
-    end
     scale_row <= acc_row;
     solve_result_row <= scale_row;
+  end
+
+  // gated operand, accumulator and scaling registers
+  logic operand_clk;
+  logic acc_clk;
+  logic scale_clk;
+
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk     (clk),
+    .enable  (acc_complete),
+    .scan_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    u_operand <= (read_first) ? 16'sd2048 : u_q[read_column];
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc <= (product_first) ? 40'(lane0_product) : acc - 40'(lane0_product);
+  end
+
+  always_ff @(posedge scale_clk) begin
+    an <= scale_acc(acc, recip_half_e_q[acc_row]);
+    y1_operand <= recip_y1_q[acc_row];
   end
 
   // U registers
@@ -293,9 +338,18 @@ module back_subst #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (solve_valid) begin
-      u_q[solve_result_row] <= round14_sat16(lane1_product);
+  for (genvar row = 0; row < UNKNOWNS; row++) begin : g_u
+    logic u_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (solve_valid && solve_result_row == INDEX_BITS'(row)),
+      .scan_en (scan_en),
+      .gclk    (u_clk)
+    );
+
+    always_ff @(posedge u_clk) begin
+      u_q[row] <= round14_sat16(lane1_product);
     end
   end
 

@@ -4,6 +4,7 @@ module eq_solver #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   qr_start,
   input  logic             [7:0] qr_first_n,
@@ -92,6 +93,7 @@ module eq_solver #(
   ) u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (qr_start),
     .first_n       (qr_first_n),
     .rows          (qr_rows),
@@ -130,6 +132,7 @@ module eq_solver #(
   ) u_regfile (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .load       (rf_load),
     .diag_value (rf_diag),
     .rd_en      (rd_en),
@@ -154,6 +157,7 @@ module eq_solver #(
   qr_boundary u_boundary (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (bnd_in_valid),
     .in_r      (bnd_in_r),
     .in_x      (bnd_in_x),
@@ -171,6 +175,7 @@ module eq_solver #(
   ) u_rotator (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .qr_mode     (qr_busy),
     .issue       (rot_issue),
     .issue_level (rot_level),
@@ -195,6 +200,7 @@ module eq_solver #(
   ) u_back_subst (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (bs_start),
     .done            (bs_done),
     .busy            (bs_busy),
@@ -219,6 +225,7 @@ module eq_solver #(
   ) u_filter (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (flt_start),
     .done      (flt_done),
     .busy      (flt_busy),

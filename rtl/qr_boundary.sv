@@ -10,6 +10,7 @@
 module qr_boundary (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic        [15:0] in_r,
   input  logic signed [15:0] in_x,
@@ -279,21 +280,28 @@ module qr_boundary (
   assign s_rounded = round_shift(33'(m1_product), c_shift);
   assign rho_rounded = round_shift(signed'({1'b0, m3_product}), rho_shift);
 
-  always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      out_e <= {half_e_pipe[11], 1'b0};
-      out_zero <= zero_pipe[11];
-      if (zero_pipe[11]) begin
-        out_c <= 16'sd16384;
-        out_s <= '0;
-        out_rho <= '0;
-        out_y1 <= 16'd32767;
-      end else begin
-        out_c <= c_rounded[15:0];
-        out_s <= s_rounded[15:0];
-        out_rho <= (rho_rounded > 33'sd32767) ? 16'd32767 : rho_rounded[15:0];
-        out_y1 <= {1'b0, y1_pipe[11]};
-      end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (valid[11]),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_e <= {half_e_pipe[11], 1'b0};
+    out_zero <= zero_pipe[11];
+    if (zero_pipe[11]) begin
+      out_c <= 16'sd16384;
+      out_s <= '0;
+      out_rho <= '0;
+      out_y1 <= 16'd32767;
+    end else begin
+      out_c <= c_rounded[15:0];
+      out_s <= s_rounded[15:0];
+      out_rho <= (rho_rounded > 33'sd32767) ? 16'd32767 : rho_rounded[15:0];
+      out_y1 <= {1'b0, y1_pipe[11]};
     end
   end
 

@@ -9,6 +9,7 @@ module qr_rotator #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               qr_mode,
 
   input  logic               issue,
@@ -78,10 +79,19 @@ module qr_rotator #(
   logic signed [15:0] level_c [LEVELS];
   logic signed [15:0] level_s [LEVELS];
 
-  always_ff @(posedge clk) begin
-    if (transport_valid[1]) begin
-      level_c[transport_level[1]] <= transport_c[1];
-      level_s[transport_level[1]] <= transport_s[1];
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    logic pair_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (transport_valid[1] && transport_level[1] == LEVEL_BITS'(level)),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      level_c[level] <= transport_c[1];
+      level_s[level] <= transport_s[1];
     end
   end
 
@@ -89,13 +99,19 @@ module qr_rotator #(
   logic signed [15:0] c_operand;
   logic signed [15:0] s_operand;
   logic signed [15:0] x_operand;
+  logic               operand_clk;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      c_operand <= level_c[issue_level];
-      s_operand <= level_s[issue_level];
-      x_operand <= issue_x;
-    end
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    c_operand <= level_c[issue_level];
+    s_operand <= level_s[issue_level];
+    x_operand <= issue_x;
   end
 
   // multipliers

@@ -8,6 +8,7 @@ module qr_sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   start,
   input  logic             [7:0] first_n,
@@ -150,12 +151,19 @@ module qr_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      row_count <= rows;
-      base_n <= first_n;
-      diag_value <= diag_load;
-    end
+  logic pass_clk;
+
+  clock_gate u_pass_gate (
+    .clk     (clk),
+    .enable  (state == IDLE && start),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    row_count <= rows;
+    base_n <= first_n;
+    diag_value <= diag_load;
   end
 
   // register file load and row requests
@@ -308,10 +316,17 @@ module qr_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rho_write && (boundary_level_d[BOUNDARY_DELAY] == COLUMN_BITS'(N - 1))) begin
-      residual <= bnd_rho;
-    end
+  logic residual_clk;
+
+  clock_gate u_residual_gate (
+    .clk     (clk),
+    .enable  (rho_write && (boundary_level_d[BOUNDARY_DELAY] == COLUMN_BITS'(N - 1))),
+    .scan_en (scan_en),
+    .gclk    (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual <= bnd_rho;
   end
 
   // rotator issue and delay line
@@ -346,15 +361,32 @@ module qr_sequencer #(
     rotator_row_d[2] <= rotator_row_d[1];
   end
 
-  // buffer writes
-  always_ff @(posedge clk) begin
-    if (row_start) begin
-      for (int element = 0; element < N; element++) begin
-        buffer[period_slot][element] <= row_data[16*element +: 16];
+  // buffer writes, a clock gate for each element
+  // A rotated element wins over a row load of the same element.
+  for (genvar depth = 0; depth < DEPTH; depth++) begin : g_depth
+    for (genvar element = 0; element < N; element++) begin : g_element
+      logic load;
+      logic rotate;
+      logic element_clk;
+
+      assign load = row_start && period_slot == DEPTH_BITS'(depth);
+      assign rotate = rotator_valid_d[2] && rotator_slot_d[2] == DEPTH_BITS'(depth)
+                   && rotator_column_d[2] == COLUMN_BITS'(element);
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load || rotate),
+        .scan_en (scan_en),
+        .gclk    (element_clk)
+      );
+
+      always_ff @(posedge element_clk) begin
+        if (rotate) begin
+          buffer[depth][element] <= rot_x_next;
+        end else begin
+          buffer[depth][element] <= row_data[16*element +: 16];
+        end
       end
-    end
-    if (rotator_valid_d[2]) begin
-      buffer[rotator_slot_d[2]][rotator_column_d[2]] <= rot_x_next;
     end
   end
 

@@ -11,6 +11,7 @@ module r_regfile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [15:0] diag_value,
   input  logic  [2:0] rd_en,
@@ -36,18 +37,31 @@ module r_regfile #(
         logic [15:0] word;
         logic        hit0;
         logic        hit1;
+        logic        word_clk;
 
         // Write decode
         assign hit0 = wr_en[0] && wr_row[3:0] == 4'(row) && wr_col[3:0] == 4'(col);
         assign hit1 = wr_en[1] && wr_row[7:4] == 4'(row) && wr_col[7:4] == 4'(col);
 
-        always_ff @(posedge clk) begin
+        clock_gate u_gate (
+          .clk     (clk),
+          .enable  (load || hit0 || hit1),
+          .scan_en (scan_en),
+          .gclk    (word_clk)
+        );
+
+        // The gate opens only for a load or a write, so the last arm is
+        // never taken. It repeats port 0, so the entries off the diagonal,
+        // which port 1 never writes, share one data path.
+        always_ff @(posedge word_clk) begin
           if (load) begin
             word <= (row == col) ? diag_value : 16'd0;
           end else if (hit0) begin
             word <= wr_data[15:0];
           end else if (hit1) begin
             word <= wr_data[31:16];
+          end else begin
+            word <= wr_data[15:0];
           end
         end
 
@@ -69,14 +83,20 @@ module r_regfile #(
   for (genvar port = 0; port < 3; port++) begin : g_read
     logic [3:0] row;
     logic [3:0] col;
+    logic       read_clk;
 
     assign row = rd_row[4*port +: 4];
     assign col = rd_col[4*port +: 4];
 
-    always_ff @(posedge clk) begin
-      if (rd_en[port]) begin
-        rd_data[16*port +: 16] <= entry[row][col];
-      end
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rd_en[port]),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      rd_data[16*port +: 16] <= entry[row][col];
     end
 
     always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module row_builder #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic        [5:0] lag,
   input  logic        [8:0] len,
   input  logic        [3:0] shift,
@@ -150,23 +151,38 @@ module row_builder #(
     end
   end
 
-  // Row register
-  always_ff @(posedge clk) begin
-    if (return_valid[1]) begin
+  // Row register, one clock gate per tap and one for the symbols
+  for (genvar d = 0; d < T; d++) begin : g_tap
+    logic tap_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (return_valid[1] && return_tap[1] == 2'(d)),
+      .scan_en (scan_en),
+      .gclk    (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
       for (int a = 0; a < 4; a++) begin
-        for (int d = 0; d < T; d++) begin
-          if (return_tap[1] == 2'(d)) begin
-            row_data[16*(a*T + d) +: 16] <= return_zero[1] ? 16'd0 : antenna[a];
-          end
-        end
+        row_data[16*(a*T + d) +: 16] <= return_zero[1] ? 16'd0 : antenna[a];
       end
     end
-    if (symbol_load) begin
-      row_data[16*(4*T)     +: 16] <= minus[1] ? -amplitude : amplitude;
-      row_data[16*(4*T + 1) +: 16] <= minus[2] ? -amplitude : amplitude;
-      row_data[16*(4*T + 2) +: 16] <= minus[3] ? -amplitude : amplitude;
-      row_data[16*(4*T + 3) +: 16] <= minus[0] ? -amplitude : amplitude;
-    end
+  end
+
+  logic symbol_clk;
+
+  clock_gate u_symbol_gate (
+    .clk     (clk),
+    .enable  (symbol_load),
+    .scan_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    row_data[16*(4*T)     +: 16] <= minus[1] ? -amplitude : amplitude;
+    row_data[16*(4*T + 1) +: 16] <= minus[2] ? -amplitude : amplitude;
+    row_data[16*(4*T + 2) +: 16] <= minus[3] ? -amplitude : amplitude;
+    row_data[16*(4*T + 3) +: 16] <= minus[0] ? -amplitude : amplitude;
   end
 
   always_ff @(posedge clk) begin

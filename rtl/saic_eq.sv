@@ -362,6 +362,7 @@ module saic_eq #(
   row_builder #(.T(T)) u_row_builder (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .lag        (lag),
     .len        (len),
     .shift      (row_shift),
@@ -387,6 +388,7 @@ module saic_eq #(
   eq_solver #(.T(T)) u_eq_solver (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .qr_start   (qr_start),
     .qr_first_n (qr_first_n),
     .qr_rows    (qr_rows),

@@ -7,6 +7,7 @@ module st_filter #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   output logic              done,
   output logic              busy,
@@ -123,15 +124,43 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int i = 0; i < TAPS; i++) begin
-        row_q[i] <= row_data[16*i +: 16];
+  // The last four elements only load, the others load and shift, so each
+  // part has its own clock gate.
+  if (TAPS > 4) begin : g_shift
+    logic shift_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (take || computing),
+      .scan_en (scan_en),
+      .gclk    (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      if (take) begin
+        for (int i = 0; i < TAPS - 4; i++) begin
+          row_q[i] <= row_data[16*i +: 16];
+        end
+      end else begin
+        for (int i = 0; i < TAPS - 4; i++) begin
+          row_q[i] <= row_q[i+4];
+        end
       end
-    end else if (computing) begin
-      for (int i = 0; i < TAPS - 4; i++) begin
-        row_q[i] <= row_q[i+4];
-      end
+    end
+  end
+
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    for (int i = TAPS - 4; i < TAPS; i++) begin
+      row_q[i] <= row_data[16*i +: 16];
     end
   end
 
@@ -183,13 +212,29 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_q <= product_sum;
-    end
-    if (sum_valid) begin
-      acc <= (sum_first) ? sum_q : acc + sum_q;
-    end
+  logic sum_clk;
+  logic acc_clk;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_q <= product_sum;
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc <= (sum_first) ? sum_q : acc + sum_q;
   end
 
   assign y_next = round11_sat16(acc);
@@ -230,9 +275,18 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_complete) begin
-      queue[queue_tail] <= y_next;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (acc_complete && queue_tail == 1'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= y_next;
     end
   end
 

@@ -23,6 +23,7 @@ module back_subst_tb;
   r_regfile #(.T(T)) u_regfile (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .load       (load),
     .diag_value (16'd0),
     .rd_en      ({bs_rd_en, 2'b00}),
@@ -48,6 +49,7 @@ module back_subst_tb;
   qr_boundary u_boundary (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (recip_valid),
     .in_r      (rd_data[47:32]),
     .in_x      (16'sd0),
@@ -70,6 +72,7 @@ module back_subst_tb;
   qr_rotator #(.T(T)) u_rotator (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .qr_mode     (1'b0),
     .issue       (1'b0),
     .issue_level ('0),
@@ -96,6 +99,7 @@ module back_subst_tb;
   back_subst #(.T(T)) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .start        (start),
     .done         (done),
     .busy         (busy),

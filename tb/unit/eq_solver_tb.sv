@@ -16,6 +16,7 @@ module eq_solver_tb;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
+  logic                  scan_en = 1'b0;
   logic                  qr_start = 1'b0;
   logic            [7:0] qr_first_n = '0;
   logic            [7:0] qr_rows = '0;

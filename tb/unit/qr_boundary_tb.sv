@@ -6,6 +6,7 @@ module qr_boundary_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               in_valid = 1'b0;
   logic        [15:0] in_r = '0;
   logic signed [15:0] in_x = '0;

@@ -9,6 +9,7 @@ module qr_rotator_tb;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
+  logic                  scan_en = 1'b0;
   logic                  qr_mode = 1'b1;
   logic                  issue = 1'b0;
   logic [LEVEL_BITS-1:0] issue_level = '0;

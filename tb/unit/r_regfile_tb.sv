@@ -7,6 +7,7 @@ module r_regfile_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        load = 1'b0;
   logic [15:0] diag_value = '0;
   logic  [2:0] rd_en = '0;

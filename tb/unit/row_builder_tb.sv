@@ -7,6 +7,7 @@ module row_builder_tb;
 
   logic            clk = 1'b0;
   logic            rst_n = 1'b0;
+  logic            scan_en = 1'b0;
   logic      [5:0] lag = '0;
   logic      [8:0] len = '0;
   logic      [3:0] shift = 4'd4;

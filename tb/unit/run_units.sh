@@ -13,7 +13,9 @@ export PYTHONDONTWRITEBYTECODE=1
 
 PY=${PYTHON:-python3}
 RUN_TIMEOUT=${RUN_TIMEOUT:-900}
-VFLAGS=(--binary --timing --assert -j 4)
+# Gated registers of one array or vector are written from one block per
+# clock gate, which Verilator reports as MULTIDRIVEN.
+VFLAGS=(--binary --timing --assert -j 4 -Wno-MULTIDRIVEN)
 
 # kit models
 KIT=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
@@ -105,41 +107,46 @@ run correlator correlator correlator '^BENCH PASS$' +vectors="$VEC/correlator"
 
 # QR boundary, register file, row builder
 gen qr_boundary tb/unit/qr_boundary_vectors.py "$VEC/qr_boundary.vec" --seed 1
-build qr_boundary qr_boundary_tb rtl/qr_boundary.sv tb/unit/qr_boundary_tb.sv
+build qr_boundary qr_boundary_tb "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/qr_boundary.sv "${CELLS[@]}" \
+  tb/unit/qr_boundary_tb.sv
 run qr_boundary qr_boundary qr_boundary '^PASS$' +vectors="$VEC/qr_boundary.vec"
 
 for t in 1 2 3; do
-  build r_regfile_T$t r_regfile_tb -GT=$t rtl/r_regfile.sv tb/unit/r_regfile_tb.sv
+  build r_regfile_T$t r_regfile_tb -GT=$t "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/r_regfile.sv "${CELLS[@]}" \
+    tb/unit/r_regfile_tb.sv
   run r_regfile_T$t r_regfile_T$t - '^PASS$' +verilator+seed+$t
 done
 
 for t in 1 2 3; do
   gen row_builder_T$t tb/unit/row_builder_vectors.py "$VEC/row_builder_buffer_T$t.hex" \
     "$VEC/row_builder_rows_T$t.txt" --T $t --seed $t
-  build row_builder_T$t row_builder_tb -GT=$t rtl/saic_pkg.sv rtl/row_builder.sv tb/unit/row_builder_tb.sv
+  build row_builder_T$t row_builder_tb -GT=$t "${KIT_FLAGS[@]}" rtl/saic_pkg.sv rtl/clock_gate.sv rtl/row_builder.sv \
+    "${CELLS[@]}" tb/unit/row_builder_tb.sv
   run row_builder_T$t row_builder_T$t row_builder_T$t '^PASS$' \
     +buffer="$VEC/row_builder_buffer_T$t.hex" +rows="$VEC/row_builder_rows_T$t.txt"
 done
 
 # QR rotator, back substitution, filter, solver
-QR_RTL=(rtl/qr_schedule_pkg.sv rtl/qr_boundary.sv rtl/r_regfile.sv rtl/qr_sequencer.sv rtl/qr_rotator.sv
+QR_RTL=(rtl/qr_schedule_pkg.sv rtl/clock_gate.sv rtl/qr_boundary.sv rtl/r_regfile.sv rtl/qr_sequencer.sv rtl/qr_rotator.sv
         rtl/back_subst.sv rtl/st_filter.sv rtl/eq_solver.sv)
 gen qr_rotator tb/unit/qr_rotator_vectors.py --out "$VEC/qr_rotator_s1" --seed 1
 for t in 2 1; do
-  build qr_rotator_T$t qr_rotator_tb -GT=$t rtl/qr_rotator.sv tb/unit/qr_rotator_tb.sv
+  build qr_rotator_T$t qr_rotator_tb -GT=$t "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/qr_rotator.sv "${CELLS[@]}" \
+    tb/unit/qr_rotator_tb.sv
   run qr_rotator_T$t qr_rotator_T$t qr_rotator '^PASS: qr_rotator' +vectors="$VEC/qr_rotator_s1"
 
   gen back_subst_T$t tb/unit/back_subst_vectors.py --out "$VEC/back_subst_T${t}_s1" --T $t --seed 1
-  build back_subst_T$t back_subst_tb -GT=$t rtl/qr_boundary.sv rtl/r_regfile.sv rtl/qr_rotator.sv rtl/back_subst.sv \
-    tb/unit/back_subst_tb.sv
+  build back_subst_T$t back_subst_tb -GT=$t "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/qr_boundary.sv rtl/r_regfile.sv \
+    rtl/qr_rotator.sv rtl/back_subst.sv "${CELLS[@]}" tb/unit/back_subst_tb.sv
   run back_subst_T$t back_subst_T$t back_subst_T$t '^PASS: back_subst' +vectors="$VEC/back_subst_T${t}_s1"
 
   gen st_filter_T$t tb/unit/st_filter_vectors.py --out "$VEC/st_filter_T${t}_s1" --T $t --seed 1
-  build st_filter_T$t st_filter_tb -GT=$t rtl/qr_rotator.sv rtl/st_filter.sv tb/unit/st_filter_tb.sv
+  build st_filter_T$t st_filter_tb -GT=$t "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/qr_rotator.sv rtl/st_filter.sv \
+    "${CELLS[@]}" tb/unit/st_filter_tb.sv
   run st_filter_T$t st_filter_T$t st_filter_T$t '^PASS: st_filter' +vectors="$VEC/st_filter_T${t}_s1"
   run st_filter_T${t}_stall90 st_filter_T$t st_filter_T$t '^PASS: st_filter' +vectors="$VEC/st_filter_T${t}_s1" +stall=90
 
-  build eq_solver_T$t eq_solver_tb -GT=$t "${QR_RTL[@]}" tb/unit/eq_solver_tb.sv
+  build eq_solver_T$t eq_solver_tb -GT=$t "${KIT_FLAGS[@]}" "${QR_RTL[@]}" "${CELLS[@]}" tb/unit/eq_solver_tb.sv
   for s in 1 2 3 4 5 6; do
     case $s in
       1|2) c=0x00004043 ;;

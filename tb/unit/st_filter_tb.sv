@@ -11,6 +11,7 @@ module st_filter_tb;
 
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
+  logic                scan_en = 1'b0;
   logic                start = 1'b0;
   logic                done;
   logic                busy;
@@ -31,6 +32,7 @@ module st_filter_tb;
   qr_rotator #(.T(T)) u_rotator (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .qr_mode     (1'b0),
     .issue       (1'b0),
     .issue_level ('0),
