@@ -21,17 +21,14 @@ foreach lef $env(MACRO_LEFS) { read_lef $lef }
 # test enable would leave gated registers out of the scan shift.
 set_dont_use [list {*}$env(DONT_USE_CELLS)]
 
-# The library bars its latch gates, but the clock_gate wrapper and the gates
-# inferred below need the one with a test enable.
+# The library bars its latch gates, but the clock_gate wrapper needs the one
+# with a test enable.
 unset_dont_use sg13g2_slgcp_1
 
 # Registers as written
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-
-# Clock gates
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16
 
 # Sources
 set rtl_options [list -top $design_top -parameter T=$taps]
@@ -42,6 +39,13 @@ read_rtl {*}$rtl_options {*}$design_files
 if {$mode eq "units"} {
     set_keep_hierarchy -all -across
 }
+
+# Clock gates
+# Every gate comes from a clock_gate instance of the RTL, so synthesis adds
+# none of its own. The instances are kept as written, one per enable, and
+# none is merged with another or cloned.
+set_clock_gating -off
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
