@@ -224,10 +224,19 @@ module back_subst #(
       .gclk    (recip_clk)
     );
 
+    // Each row holds its own reciprocal, since an array written under
+    // several gated clocks would be read as one memory with mixed write
+    // clocks.
+    logic [15:0] y1_word;
+    logic  [3:0] half_e_word;
+
     always_ff @(posedge recip_clk) begin
-      recip_y1_q[row] <= recip_y1;
-      recip_half_e_q[row] <= recip_half_e;
+      y1_word <= recip_y1;
+      half_e_word <= recip_half_e;
     end
+
+    assign recip_y1_q[row] = y1_word;
+    assign recip_half_e_q[row] = half_e_word;
   end
 
   always_ff @(posedge clk) begin
@@ -348,9 +357,13 @@ module back_subst #(
       .gclk    (u_clk)
     );
 
+    logic signed [15:0] u_word;
+
     always_ff @(posedge u_clk) begin
-      u_q[row] <= round14_sat16(lane1_product);
+      u_word <= round14_sat16(lane1_product);
     end
+
+    assign u_q[row] = u_word;
   end
 
   always_comb begin

@@ -89,10 +89,18 @@ module qr_rotator #(
       .gclk    (pair_clk)
     );
 
+    // Each level holds its own pair, since an array written under several
+    // gated clocks would be read as one memory with mixed write clocks.
+    logic signed [15:0] pair_c;
+    logic signed [15:0] pair_s;
+
     always_ff @(posedge pair_clk) begin
-      level_c[level] <= transport_c[1];
-      level_s[level] <= transport_s[1];
+      pair_c <= transport_c[1];
+      pair_s <= transport_s[1];
     end
+
+    assign level_c[level] = pair_c;
+    assign level_s[level] = pair_s;
   end
 
   // operand flops

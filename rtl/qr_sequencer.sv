@@ -380,13 +380,20 @@ module qr_sequencer #(
         .gclk    (element_clk)
       );
 
+      // Each element is a register of its own, since an array written
+      // under several gated clocks would be read as one memory with mixed
+      // write clocks.
+      logic signed [15:0] word;
+
       always_ff @(posedge element_clk) begin
         if (rotate) begin
-          buffer[depth][element] <= rot_x_next;
+          word <= rot_x_next;
         end else begin
-          buffer[depth][element] <= row_data[16*element +: 16];
+          word <= row_data[16*element +: 16];
         end
       end
+
+      assign buffer[depth][element] = word;
     end
   end
 

@@ -125,31 +125,22 @@ module st_filter #(
   end
 
   // The last four elements only load, the others load and shift, so each
-  // part has its own clock gate.
-  if (TAPS > 4) begin : g_shift
-    logic shift_clk;
+  // part has its own clock gate. Every element is a register of its own,
+  // since an array written under two gated clocks would be read as one
+  // memory with mixed write clocks.
+  logic shift_clk;
+  logic load_clk;
 
+  if (TAPS > 4) begin : g_shift
     clock_gate u_gate (
       .clk     (clk),
       .enable  (take || computing),
       .scan_en (scan_en),
       .gclk    (shift_clk)
     );
-
-    always_ff @(posedge shift_clk) begin
-      if (take) begin
-        for (int i = 0; i < TAPS - 4; i++) begin
-          row_q[i] <= row_data[16*i +: 16];
-        end
-      end else begin
-        for (int i = 0; i < TAPS - 4; i++) begin
-          row_q[i] <= row_q[i+4];
-        end
-      end
-    end
+  end else begin : g_no_shift
+    assign shift_clk = 1'b0;
   end
-
-  logic load_clk;
 
   clock_gate u_load_gate (
     .clk     (clk),
@@ -158,10 +149,24 @@ module st_filter #(
     .gclk    (load_clk)
   );
 
-  always_ff @(posedge load_clk) begin
-    for (int i = TAPS - 4; i < TAPS; i++) begin
-      row_q[i] <= row_data[16*i +: 16];
+  for (genvar i = 0; i < TAPS; i++) begin : g_row
+    logic signed [15:0] word;
+
+    if (i < TAPS - 4) begin : g_shifted
+      always_ff @(posedge shift_clk) begin
+        if (take) begin
+          word <= row_data[16*i +: 16];
+        end else begin
+          word <= row_q[i+4];
+        end
+      end
+    end else begin : g_loaded
+      always_ff @(posedge load_clk) begin
+        word <= row_data[16*i +: 16];
+      end
     end
+
+    assign row_q[i] = word;
   end
 
   always_comb begin
@@ -285,9 +290,13 @@ module st_filter #(
       .gclk    (entry_clk)
     );
 
+    logic signed [15:0] word;
+
     always_ff @(posedge entry_clk) begin
-      queue[entry] <= y_next;
+      word <= y_next;
     end
+
+    assign queue[entry] = word;
   end
 
 `ifndef SYNTHESIS
