@@ -41,7 +41,7 @@ signoff-ci:
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist and the early
 # sign-off of the placed design
-CI_STEPS := docs model unit signoff-ci ci-flow equiv early
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci ci-flow equiv early
 
 ci:
 	@passed=0; failed=0; \
@@ -61,7 +61,7 @@ ci:
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/signoff/saic_eq.log
-OWN_CHECKS := scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl check-placed check-final \
+OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl check-placed check-final \
               clock-report clock-report-bad current-density current-density-bad check-lef check-lef-bad
 
 signoff-run:

@@ -15,12 +15,15 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[mode]]
 name = "func"

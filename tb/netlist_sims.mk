@@ -82,3 +82,11 @@ reset-x-sim-rtl:
 	@$(call sim_folder,$(SIMS_BUILD)/$@)
 	@$(call sim_files,$(SIMS_BUILD)/$@/files.f,$$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON)) tb/scan/reset_x_tb.sv)
 	@$(call sim_pass,$(SIMS_BUILD)/$@,reset_x_tb,RESET X)
+
+# The bench's SRAM models against the kit's, and a broken copy that must fail
+.PHONY: sram-models sram-models-bad
+sram-models:
+	bash tb/sram_compare.sh build/sims/sram-models
+
+sram-models-bad:
+	bash tb/sram_compare.sh --broken build/sims/sram-models-bad
