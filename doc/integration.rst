@@ -4,8 +4,11 @@ Integration notes for ``saic_eq``
 ``saic_eq`` is a hard block with one instance on the modem chip. It takes
 the receive front end's samples on its west edge and gives soft decisions
 to the channel decoder on its south edge, with the AXI4-Lite port, the
-interrupt, clocks, resets and test pins also on the south edge. This note
-lists what the chip must provide and what it can rely on.
+interrupt, clocks, resets and test pins also on the south edge.
+
+The figures below come from the run of ``make signoff`` on commit
+``c3ea5a8`` (sign-off folder ``build/signoff/saic_eq``), unless a figure
+names another source.
 
 Clocks
 ------
@@ -25,7 +28,22 @@ so a chip whose divider and routes keep the pins within that window needs
 no further check of the crossing. Inside the block both trees are balanced
 to the same mean insertion delay within 100 ps.
 
-In scan shift both clock pins carry the 25 MHz test clock.
+The port budgets count from the block's mean insertion delay, from the
+clock pin to the registers, so the chip balances its own tree against
+these figures:
+
+=========  ===================  =====================  ===================
+clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
+=========  ===================  =====================  ===================
+core_clk   1.263 ns             0.810 ns               0.552 ns
+axi_clk    1.278 ns             0.803 ns               0.542 ns
+=========  ===================  =====================  ===================
+
+Inside the block the skew between registers is 0.116 ns, and the port
+registers lie within 0.064 ns of the mean (slow corner).
+
+In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
+phase and within the same 100 ps of each other.
 
 Resets
 ------
@@ -34,43 +52,272 @@ Resets
 time, also one without the other. The block takes each into its domain on
 clock edges, so the clocks must run while a reset is asserted, and a reset
 pulse must last at least four cycles of its domain's clock. Within three
-clock edges every port of the domain is idle.
+clock edges every port of the domain is idle. The wire from each reset pin
+to its synchronizer is held to 3.5 ns, and no clock edge at the chip
+relates to the pins.
 
-A core reset cuts a soft packet in flight: the packet ends without
-``m_axis_tlast``. The channel decoder must discard an open packet when
-``core_rst_n`` is asserted, for example by taking the same reset. Because
-the front end is not reset with the block, the block then discards sample
-transfers up to and including the next ``tlast``, so the burst in progress
-at the reset is lost and the next one is taken normally.
+A core reset alone loses every burst in the sample buffers, every soft
+value not yet sent and the per-burst results. It cuts a soft packet in
+flight, which then ends without ``m_axis_tlast``. The channel decoder must
+discard an open packet when ``core_rst_n`` is asserted, for example by
+taking the same reset. Because the front end is not reset with the block,
+the block then discards sample transfers up to and including the next
+``tlast``, so the burst in progress at the reset is lost and the next one is
+taken normally. The registers ``CONFIG``, ``IRQ_STATUS`` and ``COUNT`` keep
+their values, and no event is counted for the reset.
+
+An AXI reset alone returns the registers to their reset values and lowers
+``irq``. An AXI4-Lite transaction in flight is lost without a response, so
+the AXI master must be reset with ``axi_rst_n`` or drop its outstanding
+requests. The core runs on: bursts in flight keep the configuration that
+they took at their ``tlast``, and a burst whose ``tlast`` arrives during the
+AXI reset takes the reset values of ``CONFIG``. Events during the AXI reset
+are not counted.
+
+After either reset the ports show through their handshakes when the domain
+is out of reset, so the chip needs no count of clock edges. A burst or a
+register access may be offered in the first cycle after the reset pin
+rises, and it is taken once the synchronized reset has released, which is
+three rising edges of the domain's clock after the pin rises. The
+testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
+first cycle after each reset, in mid-traffic, and passed with the other
+runs of the sign-off's testbench check (10 of 10).
 
 Timing budgets at the pins
 --------------------------
 
-=================================  =============  =========  ==========
-interface                          clock          input      output
-=================================  =============  =========  ==========
-sample stream ``s_axis_*``         core_clk       3.1 ns     3.1 ns
-soft stream ``m_axis_*``           core_clk       3.5 ns     3.5 ns
-AXI4-Lite ``s_axil_*``, ``irq``    axi_clk        5.6 ns     5.6 ns
-scan, in shift                     test clock     10 ns      10 ns
-=================================  =============  =========  ==========
+The chip may spend the input figure between its launching clock edge and
+the block's input pin, and the output figure between the block's output pin
+and its capturing edge. The block keeps the rest of the period, less the
+clock uncertainty (200 ps for setup, 50 ps for hold, and 100 ps more
+between the two clocks):
 
-Budgets count from the mean clock arrival at the block's registers. The
-block assumes ``sg13g2_buf_4`` driving every input and 20 fF on every
-output.
+=================================  ==========  =========  ==========
+interface                          clock       input      output
+=================================  ==========  =========  ==========
+sample stream ``s_axis_*``         core_clk    3.1 ns     3.1 ns
+soft stream ``m_axis_*``           core_clk    3.5 ns     3.5 ns
+AXI4-Lite ``s_axil_*``, ``irq``    axi_clk     5.6 ns     5.6 ns
+every data and scan pin, shift     own clock   10 ns      10 ns
+``scan_en``, shift                 both        10 ns
+=================================  ==========  =========  ==========
+
+Budgets count from the mean clock arrival at the block's registers (see
+Clocks). For hold the block assumes 0 ns outside it in both directions.
+The chip must not change an input before its clock edge at that arrival,
+and an output of the block does not change before that edge. Every input is
+taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
+Another driver or load must be checked against the block's timing models
+(section Views). Every port path met its budget at every corner and in
+both modes. The outputs have at least +1.314 ns of setup slack
+(``s_axis_tready``, slow corner) and +0.160 ns of hold slack (``irq``, fast
+corner). In function ``test_mode``, ``scan_en`` and ``scan_in`` are held
+at 0 and have no budget. The reset pins have none either (section Resets).
 
 Power
 -----
 
 The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide
-and running north to south, one of each net every 75.6 um. The chip feeds
-them from its TopMetal2 straps at a 150 um pitch for each net. The block's
-static IR analysis takes those straps to run east to west with ``VDD`` at
-y = 75 + 150 k um and ``VSS`` at y = 150 k um in block coordinates, and
-feeds the grid only where they cross. TopMetal2 over the
-block belongs to the chip, and the notch belongs to the receive ADC. The
-block is one flat level, and its analysis holds it to the whole limit of
-2% per rail.
+and running north to south, one of each net every 75.6 um. In block
+coordinates the ``VDD`` straps stand at x = 67.88 + 75.6 k um and the
+``VSS`` straps at x = 30.08 + 75.6 k um. West of the notch they run from
+y = 11 um to y = 1,550 um, and below the notch to y = 848 um.
+
+The chip feeds the block from its TopMetal2 straps, which must run east to
+west across the TopMetal1 straps at a pitch of 150 um or less for each
+net, and must be joined to them by TopVia2 at every crossing. The block's
+static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
+y = 150 k um for ``VSS``, which gives 230 crossings for each net, and
+feeds the grid only there. A crossing carries 0.20 mA on average at the
+typical corner (46.9 mA over 230), against 10 mA for one TopVia2 cut.
+TopMetal2 over the block belongs to the chip, and the notch belongs to the
+receive ADC.
+
+The block's own limit is a static drop of 2% per rail, from the crossings
+to the cells (specification, section Floorplan). The worst drop found is
+0.059% on ``VDD`` (0.707 mV, at (1632.46, 106.33) um) and 0.046% on
+``VSS`` (0.555 mV, at (1262.16, 72.21) um), static and with ideal supplies
+at the 230 crossings. The drop of the chip's grid up to the crossings adds
+to the block's, so the chip's budget must hold both. We ask for a share of
+0.1% per rail for the block, which covers the drop found, and leave the
+rest of the chip's budget to the chip's grid.
+
+The workload draws 56.27 mW at the typical corner (1.20 V, 25 C), with
+both clocks at their functional periods. The clock network takes
+16.26 mW, the registers 33.73 mW, the logic 6.18 mW and the SRAMs 0.09 mW,
+and leakage is 0.015 mW of the total. The activity comes from the
+testbench's sustained run (``workload``, 664 us) on the layout's netlist
+without cell delays, so glitch power is left out, and the SRAMs' share
+rests on their Liberty views as the kit ships them. No figure was made at the slow or fast corner.
+
+Scan
+----
+
+The block has full scan with eight chains, each from ``scan_in[k]`` to
+``scan_out[k]``. No chain crosses a clock:
+
+=========  ==========  ======================================
+chains     clock       flops
+=========  ==========  ======================================
+0 to 6     core_clk    1,235 each, 1,236 in chains 3 and 6
+7          axi_clk     98
+=========  ==========  ======================================
+
+That makes 8,745 flops, every register of the block. The order of each
+chain is traced from the routed netlist by ``make scan-sim`` into
+``build/sims/scan-sim/chains.txt``, and a pattern of 512 bits shifted
+through every chain of that netlist passed.
+
+``test_mode`` is held at 1 for the whole test. It passes the reset pins
+straight to the functional resets, around the synchronizers, and enables
+``scan_out``, which is 0 while ``test_mode`` is 0. The tester holds both
+resets inactive while it shifts. ``scan_en`` is an ordinary input in
+shift, with the tester's budget of 10 ns against both clocks. It selects
+the scan data at every flop and opens every clock gate through its test
+enable, and the block drives it through its own buffer tree. Shift and
+capture run at 25 MHz on both clock pins.
+
+Scan leaves every register at a pattern's value, so the chip must reset the
+block before it uses it again:
+
+1. Lower ``scan_en`` after the last shift.
+2. Assert ``core_rst_n`` and ``axi_rst_n`` with both clocks running. While
+   ``test_mode`` is 1 they reach the functional resets at once, and the
+   ports go idle.
+3. After at least one rising edge of each clock, lower ``test_mode``. The
+   synchronizers were cleared in step 2, so the functional resets stay
+   asserted.
+4. Hold both resets for at least four more cycles of each clock, then
+   release them as after any reset.
+
+This order follows from the reset synchronizer's design and was not
+simulated.
+
+SRAM test pins
+--------------
+
+The seven SRAMs are the kit's single-port macros with a BIST port. Their
+wrappers tie every BIST input to 0 (``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM``), so the functional port always drives
+the memory. ``A_DLY`` is tied to 1, as the kit requires, and the bit mask
+``A_BM`` to all ones. None of these pins reaches the block's boundary. The
+scan chains end at the wrappers' read data flops, so the memory arrays
+themselves are covered by no test of the block.
+
+Known weaknesses
+----------------
+
+* The timing search can lock onto a strong co-channel interferer. At a C/I
+  of 0 dB about one burst in twenty is lost (reference model's tests).
+* The block is tuned for samples whose RMS level is about half of full
+  scale. At a quarter of full scale and with a strong co-channel
+  interferer, some filter taps saturate in the training pass.
+* A stream of dropped single-transfer bursts that lasts over about 500
+  cycles can overflow the 255-deep drop backlog, so ``COUNT`` loses drops.
+* The netlist simulations run without cell delays, so hold in the scan
+  chains rests on static timing alone.
+
+What is not signed off
+----------------------
+
+The sign-off command's verdict for the run on ``c3ea5a8`` is ``SIGNOFF
+OPEN``. Of its checks 29 passed, and mutants stay open at 25 of 30 caught
+against a bar of 26. Beyond that:
+
+* Metal density was not checked, and the block has no fill of its own. It
+  is left to the chip's fill.
+* The SRAMs are black boxes for DRC, and timing and power rest on their
+  Liberty views as the kit ships them.
+* The IR analysis is static and assumes the TopMetal2 straps described in
+  section Power. Dynamic drop was not analysed.
+* Current density in the grid was checked by the project's own check
+  against the kit's limits for average current, which the kit gives at
+  105 C.
+* Glitch power is not in the power figure.
+* The return from test to function (section Scan) was not simulated.
+
+Pins
+----
+
+Every signal pin lies on the west or the south edge of the bounding box:
+the sample stream on the west edge in Metal3, and everything else on the
+south edge in Metal2. Each pin is 0.2 um wide and reaches 0.72 um into the
+block. Positions below are the pin centres along the edge, in um from the
+block's lower-left corner. The clock column gives the clock that the arcs
+of the functional timing model refer to.
+
+West edge, from south to north:
+
+======================  ======  ==================  =========  ========
+pin                     layer   position (um)       direction  clock
+======================  ======  ==================  =========  ========
+``s_axis_tvalid``       Metal3  1124.34             input      core_clk
+``s_axis_tuser[5:0]``   Metal3  1126.44 to 1137.36  input      core_clk
+``s_axis_tready``       Metal3  1139.88             output     core_clk
+``s_axis_tlast``        Metal3  1141.98             input      core_clk
+``s_axis_tdata[31:0]``  Metal3  1144.08 to 1212.12  input      core_clk
+======================  ======  ==================  =========  ========
+
+South edge, from west to east:
+
+=======================  ======  ==================  =========  ========
+pin                      layer   position (um)       direction  clock
+=======================  ======  ==================  =========  ========
+``core_clk``             Metal2  1030.08             input      clock
+``core_rst_n``           Metal2  1038.24             input      core_clk
+``axi_rst_n``            Metal2  1045.92             input      axi_clk
+``axi_clk``              Metal2  1054.08             input      clock
+``scan_en``              Metal2  1062.24             input      none
+``scan_in[0:7]``         Metal2  1064.16 to 1079.52  input      none
+``scan_out[0:7]``        Metal2  1081.92 to 1097.28  output     none
+``test_mode``            Metal2  1099.20             input      none
+``irq``                  Metal2  1101.60             output     axi_clk
+``s_axil_araddr[0:7]``   Metal2  1104.00 to 1119.36  input      axi_clk
+``s_axil_arready``       Metal2  1121.28             output     axi_clk
+``s_axil_arvalid``       Metal2  1123.68             input      axi_clk
+``s_axil_awaddr[0:7]``   Metal2  1125.60 to 1141.44  input      axi_clk
+``s_axil_awready``       Metal2  1143.36             output     axi_clk
+``s_axil_awvalid``       Metal2  1145.76             input      axi_clk
+``s_axil_bready``        Metal2  1147.68             input      axi_clk
+``s_axil_bresp[0:1]``    Metal2  1150.08 to 1152.00  output     none
+``s_axil_bvalid``        Metal2  1154.40             output     axi_clk
+``s_axil_rdata[0:31]``   Metal2  1156.80 to 1224.96  output     axi_clk
+``s_axil_rready``        Metal2  1226.88             input      axi_clk
+``s_axil_rresp[0:1]``    Metal2  1229.28 to 1231.20  output     none
+``s_axil_rvalid``        Metal2  1233.60             output     axi_clk
+``s_axil_wdata[0:19]``   Metal2  1236.00 to 1277.76  input      axi_clk
+``s_axil_wdata[20:31]``  Metal2  1279.68 to 1304.16  input      none
+``s_axil_wready``        Metal2  1306.08             output     axi_clk
+``s_axil_wstrb[0:2]``    Metal2  1308.48 to 1312.80  input      axi_clk
+``s_axil_wstrb[3]``      Metal2  1315.20             input      none
+``s_axil_wvalid``        Metal2  1317.12             input      axi_clk
+``m_axis_tdata[0:31]``   Metal2  1319.52 to 1387.68  output     core_clk
+``m_axis_tlast``         Metal2  1389.60             output     core_clk
+``m_axis_tready``        Metal2  1392.00             input      core_clk
+``m_axis_tuser[0:2]``    Metal2  1394.40 to 1398.72  output     core_clk
+``m_axis_tvalid``        Metal2  1400.64             output     core_clk
+=======================  ======  ==================  =========  ========
+
+The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
+the routed DEF and the slow timing model of the ``make signoff`` run on
+commit ``c3ea5a8``.
+
+Pins whose clock is "none" have no arc in the functional model. The scan
+pins are held or idle in ``func`` and are timed only in ``shift``, where
+chains 0 to 6 run on ``core_clk`` and chain 7 on ``axi_clk``. No logic
+reads ``s_axil_wdata[20:31]`` or ``s_axil_wstrb[3]``, and ``s_axil_bresp``
+and ``s_axil_rresp`` are tied to OKAY. The resets have a setup (recovery)
+arc but no hold arc, because the block drops the hold check on its
+asynchronous resets (section Resets).
+
+The notch, from x = 1,354.6 um to the east edge and from y = 859.65 um to
+the north edge, belongs to the receive ADC. The block has no cell, wire,
+strap or pin in it on any layer. Inside the block, nothing stands within
+10 um of any edge of the die, the notch edges included, so the nearest
+metal of the block is 10 um from the ADC. That band is still obstructed in
+the abstract, so the chip must keep its own wires out of it. TopMetal2 is
+free for the chip over the whole L.
 
 Views
 -----
@@ -78,19 +325,45 @@ Views
 ``make views`` writes the hand-off views into ``build/views/`` from the
 final layout and the sign-off run's extraction:
 
-=============================  ===============================================
-file                           contents
-=============================  ===============================================
-``saic_eq.gds``                layout with the cells' and SRAMs' own layouts
-``saic_eq.lef``                abstract: outline, pins, obstructions
-``saic_eq_slow.lib``           timing model at 1.08 V, 125 C
-``saic_eq_fast.lib``           timing model at 1.32 V, -40 C
-``saic_eq.v``                  routed netlist
-``*.spef``                     parasitics at the slow and the fast corner
-``saic_eq.sdc``                functional constraints as resolved on the layout
-=============================  ===============================================
+==========================  =========================  ======  ======================  =====================
+file                        contents                   mode    corner                  made by
+==========================  =========================  ======  ======================  =====================
+``saic_eq.gds``             layout with the cells'     all     all                     ``make gds``
+                            and SRAMs' own layouts
+``saic_eq.lef``             abstract: L outline,       all     all                     ``make views``
+                            pins, obstructions
+``saic_eq.v``               routed netlist             all     all                     ``make views``
+``saic_eq_slow.lib``        timing model               func    slow, 1.08 V, 125 C     ``make views``
+``saic_eq_fast.lib``        timing model               func    fast, 1.32 V, -40 C     ``make views``
+``slow_1p08V_125C.spef``    parasitics, maximum RC     all     slow                    ``make signoff-run``
+``fast_1p32V_m40C.spef``    parasitics, minimum RC     all     fast                    ``make signoff-run``
+``saic_eq_func.sdc``        constraints as resolved    func    slow                    ``make views``
+                            on the routed clock trees
+``saic_eq_shift.sdc``       constraints as resolved    shift   slow                    ``make views``
+                            on the routed clock trees
+``vectors/``                the reference model's      func    none                    ``make views``
+                            test cases and their
+                            format
+==========================  =========================  ======  ======================  =====================
+
+``make views`` copies the GDS and the parasitics, and writes the rest.
+The abstract gives the L as a polygon on the OVERLAP layer, so a placer
+sees the notch. Its obstructions cover the L on every layer that the block
+uses up to TopMetal1, and leave a gap of one track around each pin. It
+holds nothing on TopMetal2. ``make check-lef`` holds the abstract to the
+outline, the notch, the pin edges and the pins of the routed DEF.
 
 Each timing model is written in a session with only its own corner loaded,
 and without the constraints' driving cell, so its input arcs are the bare
-pin arcs and the chip's own drivers time them. The models rest on the
-SRAMs' Liberty views as the kit ships them.
+pin arcs and the chip's own drivers time them. Every input of the model
+has setup and hold arcs, and every output a clock-to-output arc, except
+the pins listed under Pins. There is no timing model for ``shift``, so
+the chip times its scan paths from the block's netlist and parasitics with
+``saic_eq_shift.sdc``.
+
+The models rest on the SRAMs' Liberty views as the kit ships them:
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_256x16_c2_bm_bist``, at ``slow_1p08V_125C`` for the slow
+model and ``fast_1p32V_m55C`` for the fast one. The kit has no SRAM view
+at -40 C, so the fast model joins the cells at -40 C with the SRAMs at
+-55 C.

@@ -82,7 +82,7 @@ Cells at the first synthesis
 ----------------------------
 
 The plan estimated about 33,000 cells. The first synthesis of the whole RTL
-(slow corner, registers kept, clock gates inferred, before scan and
+(slow corner, registers kept, clock gates then inferred, before scan and
 repair) gave the counts below, so the planned size is corrected to about
 62,000 cells at T = 2. The largest excess is the detector, whose branch
 metric tables and 31-bit path metrics are held in flops, and the register
@@ -531,6 +531,68 @@ are timed at the 40 ns tester clock, which covers the capture edge after
 the last shift. While ``scan_en`` is 1 it opens every clock gate. In
 ``func`` both test inputs are 0.
 
+Clock gates
+~~~~~~~~~~~
+
+Every group of 16 or more flops that loads under one enable is clocked
+through its own ``clock_gate`` instance, the wrapper of the kit's latch
+gate ``sg13g2_slgcp_1``. The gate takes the group's write enable, and its
+flops load on every edge that it passes, with no enable multiplexer. The
+test enable of every gate is the port ``scan_en``, passed down through
+``eq_solver`` and ``row_builder``, so that shift reaches every flop.
+Synthesis adds no gates of its own. At T = 2 there are 178 gates in front
+of 3,485 flops, all on ``core_clk``:
+
+================  ==============================================  =====  ==============
+unit              registers                                       gates  flops per gate
+================  ==============================================  =====  ==============
+``r_regfile``     ``word`` of each stored entry                   78     16
+``r_regfile``     ``rd_data``, one gate per read port             3      16
+``qr_sequencer``  ``buffer``, one gate per element                48     16
+``qr_sequencer``  ``row_count``, ``base_n``, ``diag_value``       1      28
+``qr_sequencer``  ``residual``                                    1      16
+``qr_boundary``   ``out_c``, ``out_s``, ``out_rho``, ``out_y1``,  1      69
+                  ``out_e``, ``out_zero``
+``qr_rotator``    ``level_c``, ``level_s``, one gate per level    11     32
+``qr_rotator``    ``c_operand``, ``s_operand``, ``x_operand``     1      48
+``back_subst``    ``recip_y1_q``, ``recip_half_e_q`` per row      11     20
+``back_subst``    ``u_q``, one gate per unknown                   11     16
+``back_subst``    ``u_operand``                                   1      16
+``back_subst``    ``acc``                                         1      40
+``back_subst``    ``an``, ``y1_operand``                          1      32
+``st_filter``     ``row_q`` 0 to 3, loaded and shifted            1      64
+``st_filter``     ``row_q`` 4 to 7, loaded only                   1      64
+``st_filter``     ``sum_q``                                       1      36
+``st_filter``     ``acc``                                         1      36
+``st_filter``     ``queue``, one gate per entry                   2      16
+``row_builder``   ``row_data`` of the antennas, one gate per tap  2      64
+``row_builder``   ``row_data`` of the symbols                     1      64
+================  ==============================================  =====  ==============
+
+The flop counts are those of the synthesized netlist, which drops the
+constant bit 0 of ``out_e``.
+
+The size of 16 flops comes from the clock tree rather than from the cell.
+A gate has 30.8 um2 against the 18.1 um2 of the two-input multiplexer that
+it saves at each flop, so it pays in area from two flops. At the typical
+corner it spends about 22 fJ a cycle at its clock pin, against 25 to 35 fJ
+that a holding ``sg13g2_dfrbpq_1`` spends on each clock edge, so it pays in
+power from one flop that is mostly idle. The cost that grows as groups get
+smaller is the gate as a node of the tree: it samples its enable at a
+clock that runs ahead of its flops by its own delay (0.11 to 0.29 ns at
+the slow corner for loads of 1 to 39 fF) plus the leaf buffer below it,
+and every gate is one more branch that the tree builder must balance, in
+leaf clusters of at most 8 sinks. Below 16 flops the design has only seven
+enable groups, 58 flops of counters and addresses in the control of the
+filter, sequencer, back-substitution and row builder. Gating them would
+save at most about 840 um2 (0.07% of the cell area), so they keep their
+multiplexers, and every gate drives at least two leaf clusters.
+
+About 2,800 flops have both an enable and a synchronous reset, 2,261 of
+them in the Viterbi detector. They keep their multiplexers too, because a
+gate in front of them would also have to open during the reset, and their
+writes stand in the state machines' own blocks.
+
 Memories
 --------
 
@@ -555,6 +617,38 @@ The survivor store keeps the eight decision bits of symbol ``n`` at address
 ``n`` in bits 7:0. The soft store is written by the equalizer and read by
 the output stream. Writes have priority, and a two-word output buffer keeps
 the stream at one word per cycle between writes.
+
+Memory enables
+~~~~~~~~~~~~~~
+
+A macro draws most of its power in the cycles in which ``A_MEN`` is 1, so
+every macro is enabled only for an access that the design needs. Two
+rules state this at the macro pins, and they hold in every cycle from the
+end of a core reset on:
+
+- While ``A_MEN`` is 1, exactly one of ``A_WEN`` and ``A_REN`` is 1, and
+  while it is 0, both are 0. A macro is never read during its own write.
+- A read never fetches the word that the macro already drives on
+  ``A_DOUT``. A macro reads the address of its previous read again only
+  if a write to that address came between the two.
+
+The second rule follows from the way the macro holds ``A_DOUT`` from one
+read to the next. A macro whose unit is idle therefore stays at
+``A_MEN`` = 0, even when its address lines hold still (a sample buffer
+between two rows, for example). The readers keep to it because each steps
+to a new address with every read. The correlator reads 29 consecutive
+addresses for each group of lags, and the next group starts 24 addresses
+below the last of them. The row builder reads the ``T`` addresses of a row from
+``n + lag`` downwards. The timing search reads each lag's word once and
+takes its four antennas from the wrapper's flop in the next four cycles.
+The detector's trace and the soft stream also move to a new address on
+every read.
+
+After a core reset the macros still drive the word of their last read,
+but the design no longer knows which word that is, so the second rule
+counts reads from the end of the reset only. The testbench's models of the
+three macros check both rules at all seven instances and stop the run at
+the first violation.
 
 Floorplan
 ---------
@@ -621,18 +715,131 @@ The design is one level with no hardened partition, so timing across a
 hierarchy (a flat run over the partitions' netlists and parasitics) does not
 apply. The sign-off times the whole block flat.
 
+Power grid
+----------
+
+Every standard cell draws its current through a stack of vias from a
+TopMetal1 strap down to a Metal1 rail. A stack stands wherever a strap
+crosses a rail of its own net, so each rail is fed every 75.6 um. The
+Metal5 straps over the logic run east to west, parallel to the rails, and
+only tie the TopMetal1 straps together. The Metal5 straps over the SRAMs
+carry the macros' supply.
+
+The kit limits the DC current of each via layer per cut, to 0.4 mA for
+Via1 to Via4 and 1.4 mA for TopVia1, for 11 years at 105 C (SG13G2 process
+specification, section Maximum Current Densities). The technology LEF
+carries the same figures. Following the reference document "Vias and
+contacts in IC layout: cut layers, enclosure, and via rows", section Rows
+and arrays: more cuts, not bigger ones, a current-carrying joint is made
+stronger by adding cuts of the fixed size, and we give every array at least
+two, so that a single defective cut cannot open the joint.
+
+We size the arrays from the workload's current in the run of ``make
+signoff`` on commit ``c3ea5a8``. Dynamic current grows with the supply, so
+the typical figure is scaled to the 1.32 V of the fast corner:
+
+=============================================  ==================
+quantity                                       value
+=============================================  ==================
+workload power, typical corner (1.20 V)        56.27 mW
+current per rail at 1.20 V                     46.9 mA
+current per rail at 1.32 V                     51.6 mA
+feed points per rail (chip strap crossings)    230
+share of one feed point at 1.32 V              0.224 mA
+TopMetal1 straps, VDD / VSS                    27 / 28
+stacks to the rails, VDD / VSS                 3,933 / 4,110
+mean current of a stack at 1.32 V              13 uA
+=============================================  ==================
+
+As the design case we let one array carry the whole share of a feed point,
+0.224 mA, which is about 17 times the mean current of a stack. That takes
+0.224 / 0.4, rounded up to one cut, on Via1 to Via4 and 0.224 / 1.4, also
+one cut, on TopVia1. Every array therefore needs two cuts, the second one
+for the redundancy above. With one of the two cuts open, the other runs at
+0.56 of its limit.
+
+The arrays that the grid generator draws were counted from the routed DEF
+of the same run by ``flow/via_arrays.py``:
+
+===============================  =========  ======  ====  ===========  ========  ======
+crossing                         via layer  array   cuts  arrays       capacity  needed
+                                                          VDD / VSS    (mA)      (cuts)
+===============================  =========  ======  ====  ===========  ========  ======
+TopMetal1 strap to Metal1 rail   Via1-Via4  1 x 10  10    3,933/4,110  4.0       2
+TopMetal1 strap to Metal1 rail   TopVia1    1 x 4   4     3,933/4,110  5.6       2
+TopMetal1 to Metal5 strap        TopVia1    1 x 4   4     402/432      5.6       2
+Metal5 strap to SRAM Metal4 pin  Via4       4 x 6   24    1,308/1,404  9.6       2
+===============================  =========  ======  ====  ===========  ========  ======
+
+The rows of ten fill the crossing of a 4 um strap and a 0.44 um rail, and
+the row of four TopVia1 cuts spans the 4 um strap at the TopVia1 pitch.
+Every array holds at least twice the cuts it needs. One stack could carry
+4.0 mA, which is more than a whole TopMetal1 strap draws at 1.32 V
+(51.6 mA / 27 = 1.9 mA), so the grid needs no change for its vias.
+
+The grid check of the same run (``make current-density``), which reads the
+currents of the sign-off's IR analysis, agrees. Its worst stack carries
+52 uA, that is 5.2 uA on each Via1 to Via4 cut (0.013 of the limit) and
+13 uA on each TopVia1 cut (0.009), at (899.48, 1149.12) um on ``VDD`` and
+(483.68, 480.06) um on ``VSS``. That is 4.4 times the mean share of a stack
+at 1.20 V and a quarter of the design case. The kit gives its limits at
+105 C and none at the 125 C of the slow corner. The worst via leaves a
+factor of about 75 for any derating to that temperature.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. The global router is given only
+35% of the Metal2 and 50% of the Metal3 capacity, which leaves the detailed
+router room at the cell pins.
+
+Antenna violations are cured by layer jumps, and a diode is used only where
+a jump cannot help. This follows the reference document "Vias and contacts
+in IC layout: cut layers, enclosure, and via rows", section Vias and
+antenna rules. The router interrupts the offending wire near the gate and
+completes it on a higher layer. While the lower layer is etched, its long
+piece then has no path to the gate, and by the time the higher layer joins
+the pieces the lower one is covered. A jump adds only a short upper-layer
+wire with its two vias, so it moves no placement and leaves the timing
+repair before it intact. A diode needs a free site beside the input pin in
+a core that is 54% full, and it loads the net.
+
+The flow works in two steps. After global routing, the antenna repair runs
+with the kit's diode (``sg13g2_antennanp``) and keeps the ratios 10% below
+the rule. On global routes it counts only the violations that no jump can
+cure, so it adds a cell only for those. The detailed router then cures the
+rest with jumps at the end of routing, and the ECO's routing of the nets it
+touches does the same. Note that the repair must not be restricted to
+diodes. On the global routes of the same layout it then found 171
+violations and placed 171 diodes, where the detailed router needed 108
+jumps on 105 nets (run record: Via arrays and antenna repair).
+
+Results of ``make signoff`` on commit ``c3ea5a8``:
+
+=========================================  =====================  =============
+step                                       violations             cured by
+=========================================  =====================  =============
+antenna repair on the global routes        0 that need a diode    nothing added
+detailed routing, first cure               104 nets               107 jumps
+detailed routing, second cure              1 net                  1 jump
+router's check after routing               0 nets, 0 pins
+ECO routing of 785 nets                    0
+router's check after the ECO               0 nets, 0 pins
+sign-off antenna check                     0 nets
+=========================================  =====================  =============
+
+The layout holds no diode, and detailed routing kept the cell count at
+67,911.
+
 Test
 ----
 
 Full scan with eight chains: seven on ``core_clk`` and one on ``axi_clk``,
 so no chain crosses a clock. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. No
-chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1``, one for each register enable of 16 or more flops, with
-the test enable driven by ``scan_en``. Synthesis infers them from the
-enables (443 gates at T = 2), and the layout ties their test enables to
-``scan_en``. The ``clock_gate`` wrapper holds the same cell for a gate
-written into the RTL, and no unit instantiates it yet.
+chain ends on a synchronizer's first stage. The clock gates are written
+into the RTL with their test enables on ``scan_en`` (section Clock gates),
+so shift clocks every flop.
 ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``. The layout's
 repair builds a buffer tree on ``scan_en`` with at most 8 loads a buffer.
 In the routed block the chains hold 1,235 or 1,236 flops on ``core_clk``

@@ -39,6 +39,7 @@ Outline frozen at RTL freeze             frozen outline, placement to ECO
 Sign-off: first whole run                first whole run, and its fixes
 Sign-off: make signoff on the frozen     make signoff, commits 89575b5 and c3ea5a8
 outline
+Via arrays and antenna repair            layout of make signoff on c3ea5a8
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
