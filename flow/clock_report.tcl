@@ -18,6 +18,68 @@ set_propagated_clock [all_clocks]
 set report_file $env(CLOCK_REPORT_FILE)
 report_clock_trees $report_file $clock_ports
 set report [open $report_file a]
+
+# Clock gates
+# Each gate is a node of the core_clk tree: its own arrival, how far its
+# registers lie from it, and the gating checks at its enable pin.
+set gates [find_instances $clock_gate_master]
+set gate_names [lmap gate $gates { $gate getName }]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner {slow fast} {
+    set times {}
+    foreach name $gate_names {
+        with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $name/CLK] }
+        set at [string first "(core_clk ^) r " $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {[llength $times]} {
+        puts $report [format "gates    %-4s %4d at their clock pins  mean %.3f  min %.3f  max %.3f ns" $corner \
+                          [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+}
+set offsets {}
+set spreads {}
+set flops 0
+foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set xs {}
+    set ys {}
+    foreach pin [get_fanout -from [get_pins [$gate getName]/GCLK] -endpoints_only -flat] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    incr flops [llength $xs]
+    set centre_x [mean $xs]
+    set centre_y [mean $ys]
+    lappend offsets [expr {(abs($centre_x - $gate_x) + abs($centre_y - $gate_y)) / double($dbu)}]
+    lappend spreads [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+if {[llength $offsets]} {
+    set offsets [lsort -real $offsets]
+    set spreads [lsort -real $spreads]
+    set middle [expr {[llength $offsets] / 2}]
+    puts $report [format "gates    %4d with %d registers, gate to the centre of its registers: median %.1f um, max %.1f um" \
+                      [llength $offsets] $flops [lindex $offsets $middle] [lindex $offsets end]]
+    puts $report [format "gates    half perimeter of each gate's registers: median %.1f um, max %.1f um" \
+                      [lindex $spreads $middle] [lindex $spreads end]]
+    set enables [get_pins [lmap name $gate_names { string cat $name /GATE }]]
+    foreach {delay corner} {max slow min fast} {
+        with_output_to_variable text {
+            report_checks -to $enables -path_delay $delay -scene $corner -format end -group_path_count 1
+        }
+        puts $report "gating $delay at the enable pins, $corner corner:"
+        puts $report [string trim $text]
+    }
+}
+
 set failures 0
 proc verdict {report name passed detail} {
     set line [format "check %-12s %s  %s" $name [expr {$passed ? "PASS" : "FAIL"}] $detail]
