@@ -34,7 +34,18 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
     lassign [layout_state] cells_before nets_before
 
     # Edits on incremental global routes
-    remove_fillers
+    # The decap stays where it is, locked, and only the plain fill makes room,
+    # so the placer's warning about fillers left in the rows is expected.
+    foreach master $fill_cells {
+        foreach inst [find_instances $master] {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach master [dict keys $decap_cells] {
+        foreach inst [find_instances $master] {
+            $inst setPlacementStatus LOCKED
+        }
+    }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
@@ -80,7 +91,7 @@ write_db $results_dir/11_eco.odb
 write_def $results_dir/11_eco.def
 write_db $env(FLOW_BUILD)/final.odb
 write_def $env(FLOW_BUILD)/final.def
-write_verilog -remove_cells $fill_cells $env(FLOW_BUILD)/final.v
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $env(FLOW_BUILD)/final.v
 
 extract_parasitics -for_timing -ext_model_file $rules
 foreach clock {core_clk axi_clk} {

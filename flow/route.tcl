@@ -6,11 +6,18 @@ open_stage 9_groute
 set_propagated_clock [all_clocks]
 free_scan_ports
 
-# Fill
-# Plain fill cells only: the decap cells break rule M1.b next to some cells.
-# Placed before detailed routing, the fill stays clean.
+# Decap and fill
+# Decap goes in first, next to the cells with the largest IR drop on a grid fed
+# along its top straps, and before detailed routing, so that the router works
+# round its Metal1. The target of 1.1 nF (in pF, the Liberty's unit) is twice
+# the capacitance that the block switches in a cycle at the slow corner
+# (93 mW at 1.08 V and 143 MHz, with the default activity). Plain fill takes
+# the gaps that are left.
+analyze_power_grid -net VDD -corner slow -source_type STRAPS
+insert_decap -target_cap 1100 -cells $decap_cells
 filler_placement $fill_cells
 global_connect
+check_placement
 
 # Routes
 detailed_route -output_drc $reports_dir/10_route_drc.rpt -verbose 1

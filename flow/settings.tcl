@@ -88,6 +88,10 @@ set antenna_margin 10
 
 # Detailed routing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells with their capacitance from VDD to VSS in pF, from an AC
+# analysis of the kit's cell netlists at 1.2 V with the typical models, since
+# the Liberty gives none
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 
 # ECO
 # Detailed routing takes up to 80 ps of the hold margin, and the sign-off
