@@ -22,6 +22,15 @@ frozen outline, commit 2042af6            ECO         +0.492     0         +0.13
 sign-off, first whole run (2042af6)       sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 make signoff, commit 89575b5              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 make signoff, commit c3ea5a8              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
+clock gates in RTL, trial on 169ac35      placement   +0.470     0         +0.100/+0.168   n/a       n/a    1,079,316   65,973
+clock gates in RTL, trial on 169ac35      route       +0.460     0         +0.000/+0.017   0         n/a    1,106,483   67,074
+clock gates in RTL, trial on 169ac35      ECO         +0.460     0         +0.128/+0.365   0         n/a    1,110,377   67,568
+closure, make signoff on 7cfbfb8          placement   +0.556     0         +0.100/+0.197   n/a       n/a    1,080,450   65,870
+closure, make signoff on 7cfbfb8          CTS         +0.392     0         +0.100/+0.169   n/a       n/a    1,110,756   67,320
+closure, make signoff on 7cfbfb8          global rt   +0.406     0         +0.101/+0.219   0         n/a    1,110,797   67,447
+closure, make signoff on 7cfbfb8          route       +0.458     0         +0.062/+0.159   0         n/a    1,110,797   67,447
+closure, make signoff on 7cfbfb8          ECO         +0.459     0         +0.076/+0.165   0         n/a    1,113,815   67,843
+closure, make signoff on 7cfbfb8          sign-off    +0.425     0         +0.092/+0.200   0         0      1,113,815   67,843
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -40,6 +49,9 @@ Sign-off: first whole run                first whole run, and its fixes
 Sign-off: make signoff on the frozen     make signoff, commits 89575b5 and c3ea5a8
 outline
 Via arrays and antenna repair            layout of make signoff on c3ea5a8
+Clock gates behind the wrapper           trial on 169ac35 and closure on 7cfbfb8
+Decap before detailed routing            layout of c3ea5a8, routed again with decap
+Sign-off: closure run                    make signoff on 7cfbfb8
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
