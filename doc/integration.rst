@@ -7,7 +7,7 @@ to the channel decoder on its south edge, with the AXI4-Lite port, the
 interrupt, clocks, resets and test pins also on the south edge.
 
 The figures below come from the run of ``make signoff`` on commit
-``c3ea5a8`` (sign-off folder ``build/signoff/saic_eq``), unless a figure
+``7cfbfb8`` (sign-off folder ``build/signoff/saic_eq``), unless a figure
 names another source.
 
 Clocks
@@ -35,12 +35,12 @@ these figures:
 =========  ===================  =====================  ===================
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
-core_clk   1.263 ns             0.810 ns               0.552 ns
-axi_clk    1.278 ns             0.803 ns               0.542 ns
+core_clk   1.373 ns             0.876 ns               0.598 ns
+axi_clk    1.342 ns             0.844 ns               0.571 ns
 =========  ===================  =====================  ===================
 
-Inside the block the skew between registers is 0.116 ns, and the port
-registers lie within 0.064 ns of the mean (slow corner).
+Inside the block the skew between registers is 0.150 ns, and the port
+registers lie within 0.076 ns of the mean (slow corner).
 
 In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
 phase and within the same 100 ps of each other.
@@ -109,8 +109,8 @@ and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
 (section Views). Every port path met its budget at every corner and in
-both modes. The outputs have at least +1.314 ns of setup slack
-(``s_axis_tready``, slow corner) and +0.160 ns of hold slack (``irq``, fast
+both modes. The outputs have at least +1.245 ns of setup slack
+(``s_axis_tready``, slow corner) and +0.153 ns of hold slack (``irq``, fast
 corner). In function ``test_mode``, ``scan_en`` and ``scan_in`` are held
 at 0 and have no budget. The reset pins have none either (section Resets).
 
@@ -129,23 +129,25 @@ net, and must be joined to them by TopVia2 at every crossing. The block's
 static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
 y = 150 k um for ``VSS``, which gives 230 crossings for each net, and
 feeds the grid only there. A crossing carries 0.20 mA on average at the
-typical corner (46.9 mA over 230), against 10 mA for one TopVia2 cut.
+typical corner (46.8 mA over 230), against 10 mA for one TopVia2 cut.
 TopMetal2 over the block belongs to the chip, and the notch belongs to the
 receive ADC.
 
 The block's own limit is a static drop of 2% per rail, from the crossings
 to the cells (specification, section Floorplan). The worst drop found is
-0.059% on ``VDD`` (0.707 mV, at (1632.46, 106.33) um) and 0.046% on
-``VSS`` (0.555 mV, at (1262.16, 72.21) um), static and with ideal supplies
+0.102% on ``VDD`` (1.23 mV, at (921.65, 1254.47) um) and 0.042% on
+``VSS`` (0.502 mV, at (959.00, 1470.72) um), static and with ideal supplies
 at the 230 crossings. The drop of the chip's grid up to the crossings adds
 to the block's, so the chip's budget must hold both. We ask for a share of
-0.1% per rail for the block, which covers the drop found, and leave the
-rest of the chip's budget to the chip's grid.
+0.2% per rail for the block, which covers the drop found about twice, and
+leave the rest of the chip's budget to the chip's grid.
 
-The workload draws 56.27 mW at the typical corner (1.20 V, 25 C), with
+The workload draws 56.18 mW at the typical corner (1.20 V, 25 C), with
 both clocks at their functional periods. The clock network takes
-16.26 mW, the registers 33.73 mW, the logic 6.18 mW and the SRAMs 0.09 mW,
-and leakage is 0.015 mW of the total. The activity comes from the
+15.68 mW, the registers 34.15 mW, the logic 6.25 mW and the SRAMs 0.09 mW,
+and leakage is 0.039 mW of the total. The block holds about 1.1 nF of
+decap between ``VDD`` and ``VSS`` (runs, record Decap before detailed
+routing). The activity comes from the
 testbench's sustained run (``workload``, 664 us) on the layout's netlist
 without cell delays, so glitch power is left out, and the SRAMs' share
 rests on their Liberty views as the kit ships them. No figure was made at the slow or fast corner.
@@ -221,9 +223,9 @@ Known weaknesses
 What is not signed off
 ----------------------
 
-The sign-off command's verdict for the run on ``c3ea5a8`` is ``SIGNOFF
-OPEN``. Of its checks 29 passed, and mutants stay open at 25 of 30 caught
-against a bar of 26. Beyond that:
+The block is signed off: the sign-off command's verdict for the run on
+``7cfbfb8`` is ``SIGNOFF PASS``, with 29 checks passed and none open.
+These points stand outside what it judges:
 
 * Metal density was not checked, and the block has no fill of its own. It
   is left to the chip's fill.
@@ -301,7 +303,8 @@ pin                      layer   position (um)       direction  clock
 
 The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
 the routed DEF and the slow timing model of the ``make signoff`` run on
-commit ``c3ea5a8``.
+commit ``c3ea5a8``, and the routed DEF of the run on ``7cfbfb8`` gives
+the same table.
 
 Pins whose clock is "none" have no arc in the functional model. The scan
 pins are held or idle in ``func`` and are timed only in ``shift``, where

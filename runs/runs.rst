@@ -31,6 +31,7 @@ closure, make signoff on 7cfbfb8          global rt   +0.406     0         +0.10
 closure, make signoff on 7cfbfb8          route       +0.458     0         +0.062/+0.159   0         n/a    1,110,797   67,447
 closure, make signoff on 7cfbfb8          ECO         +0.459     0         +0.076/+0.165   0         n/a    1,113,815   67,843
 closure, make signoff on 7cfbfb8          sign-off    +0.425     0         +0.092/+0.200   0         0      1,113,815   67,843
+release 1.0, make signoff on 8bf37fe      sign-off    +0.425     0         +0.092/+0.200   0         0      1,113,815   67,843
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -52,6 +53,7 @@ Via arrays and antenna repair            layout of make signoff on c3ea5a8
 Clock gates behind the wrapper           trial on 169ac35 and closure on 7cfbfb8
 Decap before detailed routing            layout of c3ea5a8, routed again with decap
 Sign-off: closure run                    make signoff on 7cfbfb8
+Sign-off: release 1.0                    make signoff --release on 8bf37fe
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in

@@ -1,0 +1,53 @@
+Release 1.0 of ``saic_eq``
+==========================
+
+Release 1.0 is the first hand-off of the SAIC burst equalizer to chip
+integration. It is the design of commit ``8bf37fe``, built and signed off
+from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``, which
+gave ``SIGNOFF PASS`` with the sign-off command's release bars and passed
+every own check (record Sign-off: release 1.0, in ``runs/``).
+
+Contents
+--------
+
+* RTL of the block (``rtl/``), frozen at ``10208e9`` and changed after
+  that only for the clock gates behind the ``clock_gate`` wrapper
+  (``169ac35``, ``164b382``).
+* The reference model and its cases (``model/``, ``tests/cases/``), the
+  self-checking testbench with its SRAM models (``tb/``) and the unit
+  benches (``tb/unit/``).
+* Constraints of both modes (``constraints/``), the layout flow
+  (``flow/``) and the sign-off configuration (``signoff/``).
+* Hand-off views, built by ``make views`` into ``build/views/`` (README,
+  section Hand-off views, and integration notes, section Views): GDS, LEF
+  abstract with the L outline, timing models at the slow and fast corners,
+  the routed netlist, SPEF at both corners, the SDC of both modes and the
+  model's vectors. Views are built, never committed.
+* Specification, interface, integration notes, design review and run
+  records (``doc/``, ``runs/``).
+
+What was run
+------------
+
+The release run rebuilt synthesis, layout, GDS and views from the
+committed files and ran every check of the sign-off command in both modes
+at the slow, typical and fast corners. With its release bars, the DRC run
+uses the kit's main rules and leaves the extra rules out, as the command
+does for a block of over 10,000 cells; the closure run on ``7cfbfb8``,
+whose layout is the same, ran them and found no marker. The record check
+compared the run's main figures with ``runs/signoff.csv``. The own checks
+covered the SRAM models, scan shift through the routed netlist, the
+four-state reset, the floorplan and scan targets, the clock trees and
+gates, the grid's current density and the LEF abstract, each with a bad
+case that must fail. CI (``make ci`` through ``.ci/run``, from a fresh
+clone with an empty home folder) passed 9 of 9 steps on ``8bf37fe``.
+
+What was not run
+----------------
+
+Metal density, dynamic IR drop, glitch power, timing-annotated netlist
+simulation and any simulation of the return from test to function were
+not run. The SRAM macros are black boxes to DRC and LVS, and their timing
+and power rest on the kit's views. The chip-level use of the views, such
+as placing the abstract or timing the block in the chip, was not tried
+beyond the abstract's own check.
