@@ -168,3 +168,13 @@ core runs on: bursts in flight keep the configuration of their
 descriptors, and a burst whose ``tlast`` arrives during the AXI reset
 takes the reset values of ``CONFIG``. Events that occur while the AXI
 domain is in reset are not counted.
+
+Memories
+--------
+
+The seven SRAM macros are inside the block and show at no port. Their
+enables follow a power rule, stated in the specification (section Memory
+enables): a macro is enabled only for one access that the design needs, and
+it never reads the word that it already drives. The testbench checks the
+rule at the macro pins through its own models of the kit's macros, since a
+port-level check cannot see it.

@@ -50,6 +50,7 @@ Sign-off: first whole run                first whole run, and its fixes
 Sign-off: make signoff on the frozen     make signoff, commits 89575b5 and c3ea5a8
 outline
 Via arrays and antenna repair            layout of make signoff on c3ea5a8
+LEF abstract of the L                    views of c3ea5a8, before and after
 Clock gates behind the wrapper           trial on 169ac35 and closure on 7cfbfb8
 Decap before detailed routing            layout of c3ea5a8, routed again with decap
 Sign-off: closure run                    make signoff on 7cfbfb8
