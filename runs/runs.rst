@@ -22,6 +22,9 @@ frozen outline, commit 2042af6            ECO         +0.492     0         +0.13
 sign-off, first whole run (2042af6)       sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 make signoff, commit 89575b5              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
 make signoff, commit c3ea5a8              sign-off    +0.463     0         +0.119/+0.334   0         0      1,118,153   68,284
+decap before routing, c3ea5a8 layout      route       +0.491     0         +0.042/+0.133   0         n/a    n/a         n/a
+decap before routing, c3ea5a8 layout      ECO         +0.491     0         +0.131/+0.326   0         0      n/a         68,251
+decap among fill (M1.b trials, three)     ECO         n/a        n/a       n/a             0         0      n/a         n/a
 clock gates in RTL, trial on 169ac35      placement   +0.470     0         +0.100/+0.168   n/a       n/a    1,079,316   65,973
 clock gates in RTL, trial on 169ac35      route       +0.460     0         +0.000/+0.017   0         n/a    1,106,483   67,074
 clock gates in RTL, trial on 169ac35      ECO         +0.460     0         +0.128/+0.365   0         n/a    1,110,377   67,568
