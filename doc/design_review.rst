@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan went through two reviews before design work, each working
-concrete cases through it. Every finding below held for the plan as it
-stood and was fixed in the specification. Findings with an L came from a
-review of the first complete layout, after RTL freeze. The last
+The plan went through two reviews before design work, each working concrete
+cases through it. Every finding below held for the plan as it stood and was
+fixed in the specification. Findings with an L came from a review of the
+first complete layout, after RTL freeze, and findings with a D from the
+review of the release 2.0 change to the detector and the outline. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -97,6 +98,26 @@ yet on the integrated design, the README's list of open items says so.
      - ``scan_en`` held at 1 by case analysis in shift and at 0 in function, so no mode times its port, its buffer tree to about 8,700 scan flops and every clock gate's test pin, or the capture edge after the last shift
      - in shift, ``scan_en`` gets the tester's 10 ns input budget against both clocks instead of a case value; ``test_mode`` stays a case, since it is static through a test
      - sign-off slack check in shift mode at both corners
+   * - D1
+     - high
+     - the detector has no ``scan_en``, so about a thousand flops of its E2 table, metrics, products and accumulators, once behind clock gates, get no clock in shift and every chain through them stops
+     - every unit that gains a clock gate takes ``scan_en`` as the gates' test enable; the units table lists the port
+     - scan shift simulation of the routed netlist through every chain; the clock report's check that every gate's test pin is ``scan_en``
+   * - D2
+     - medium
+     - one butterfly a cycle in the order 0, 1, 2, 3 with a two-cycle loop: butterfly 0 writes the new ``PM[4]`` before butterfly 2 reads the old one, so states 2 and 6 take a metric of the same symbol; every order has such a conflict
+     - the old ``PM[4]`` is kept in a holding register, the order is stated and shown free of other conflicts, the loop is two cycles, and the four branch metrics of a butterfly are registered ahead of it
+     - detector unit bench over whole bursts against the model, ties included; testbench run ``workload``
+   * - D3
+     - medium
+     - the notch is 35% of W by 45% of H, so a smaller outline shrinks it below the 729 x 703 um of release 1.0, and an ADC placed for that may not fit
+     - the notch keeps the specification's proportions; the integration notes give its 2.0 size and state that the ADC must fit in it; nothing in the block grows for it
+     - ``check-lef`` and ``check-placed`` on the 2.0 outline; integration notes
+   * - D4
+     - low
+     - held modulo ``2^27``, exact metrics of 134,217,700 and 134,217,760 are stored as themselves and as 32, so the rule of a common value subtracted from all eight is broken by design
+     - the specification states the modular rule (metrics modulo ``2^w``, compared by the sign of their modular difference) and derives w = 26 from the worst difference of about 27.4 x 10^6
+     - specification, section Viterbi detector; detector unit bench case at the start metric ``2^24`` with the largest branch-metric spread
 
 R10 differs from the plan, which asked for two or three boundary
 multipliers. With the stage plan of the specification, three multipliers

@@ -8,6 +8,13 @@ patience = 3
 # paths between them are timed as single-cycle paths.
 related_clocks = [["axi_clk", "core_clk"]]
 
+# Release 2.0 size: the detector rebuilt near its planned 10,000 cells puts
+# the block at about 44,000 (specification, section Cells at the first
+# synthesis)
+[[goal]]
+figure = "synth_cells"
+max = 46000
+
 [files]
 synth = "build/synth/saic_eq.v"
 def = "build/flow/final.def"
