@@ -425,6 +425,7 @@ module saic_eq #(
   viterbi u_viterbi (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .start      (vit_start),
     .mode       (vit_mode),
     .shift      (row_shift),

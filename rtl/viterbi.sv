@@ -8,6 +8,7 @@
 module viterbi (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic  [1:0]  mode,

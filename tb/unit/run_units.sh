@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Unit benches of the RTL: generate vectors, build and run each bench in Verilator.
-# Everything is written under build/unit/. Prints "N passed, M failed" last.
+# Everything is written under build/unit/, or UNIT_OUT. Prints "N passed, M failed" last.
 set -u
 cd "$(dirname "${BASH_SOURCE[0]}")/../.." || exit 1
 
-OUT=build/unit
+OUT=${UNIT_OUT:-build/unit}
 VEC=$OUT/vectors
 OBJ=$OUT/obj
 LOG=$OUT/logs
