@@ -118,7 +118,7 @@ class Checker:
         for row in self.layout.rows:
             box = (row["x"], row["y"], row["x"] + row["count_x"] * max(row["step_x"], 1e-9),
                    row["y"] + row["count_y"] * max(row["step_y"], 1e-9))
-            site_height = 3.78 if row["count_y"] == 1 else 0
+            site_height = self.settings["row_height"] if row["count_y"] == 1 else 0
             box = (box[0], box[1], box[2], row["y"] + site_height)
             if not (inside(box, core_south) or inside(box, core_west)):
                 faults.append(f"row at ({row['x']:.2f}, {row['y']:.2f}) outside the L core")

@@ -1,7 +1,7 @@
 # Shared steps of the layout stages
 
 source $env(FLOW_DIR)/settings.tcl
-source $env(FLOW_DIR)/outline.tcl
+source $env(OUTLINE_TCL)
 
 set results_dir $env(RESULTS_DIR)
 set reports_dir $env(REPORTS_DIR)

@@ -11,6 +11,9 @@ FLOW_BUILD := build/flow
 LOG_DIR := $(FLOW_BUILD)/logs
 FLOW_THREADS := 8
 
+# The committed outline; a trial outline can stand in for it
+OUTLINE_TCL ?= $(FLOW_DIR)/outline.tcl
+
 include tools/tools.mk
 
 # Kit views, read in place
@@ -32,6 +35,7 @@ export DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SDC_FUNC := constraints/func.sdc
 export FLOW_DIR
 export FLOW_BUILD
+export OUTLINE_TCL
 export DESIGN_TOP
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export RESULTS_DIR := $(FLOW_BUILD)/results
@@ -39,7 +43,7 @@ export REPORTS_DIR := $(FLOW_BUILD)/reports
 
 KIT_TEXT := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_STDCELL) $(FAST_LIB_STDCELL) \
             $(SLOW_LIB_MACROS) $(FAST_LIB_MACROS)
-LAYOUT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/outline.tcl $(SDC_FUNC)
+LAYOUT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) $(SDC_FUNC)
 STAMP = python3 $(FLOW_DIR)/stamp.py
 
 # $(call logged,LOG,COMMAND): the command's output goes to the log, and its tail to the terminal on failure
@@ -75,13 +79,13 @@ synth-units: $(SYNTH_DIR)/inputs.sha
 # Outline from the measured cell area; the result is committed, and frozen at RTL freeze
 outline: $(NETLIST)
 	python3 $(FLOW_DIR)/outline.py --netlist $(NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) \
-	    --output $(FLOW_DIR)/outline.tcl
+	    --output $(OUTLINE_TCL)
 
 # The frozen outline, from the cell area as placed and repaired on the
 # provisional one. Run once at RTL freeze; the result is committed.
 outline-freeze: $(RESULTS_DIR)/7_repair.odb
 	python3 $(FLOW_DIR)/outline.py --def $(RESULTS_DIR)/7_repair.def --frozen \
-	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --output $(FLOW_DIR)/outline.tcl
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --output $(OUTLINE_TCL)
 
 # Layout stages
 # $(call stage_stamp,STAGE,PREVIOUS_STAMP,INPUTS)
@@ -106,7 +110,7 @@ $(RESULTS_DIR)/2_macros.odb: $(RESULTS_DIR)/2_macros.sha | $(RESULTS_DIR)/1_floo
 
 $(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/3_pins.sha | $(RESULTS_DIR)/2_macros.odb
 	python3 $(FLOW_DIR)/pins.py --def $(RESULTS_DIR)/2_macros.def --settings $(FLOW_DIR)/settings.tcl \
-	    $(FLOW_DIR)/outline.tcl --lef $(MACRO_LEFS) --output $(RESULTS_DIR)/pin_places.tcl
+	    $(OUTLINE_TCL) --lef $(MACRO_LEFS) --output $(RESULTS_DIR)/pin_places.tcl
 	$(call logged,$(LOG_DIR)/3_pins.log,$(call pnr_stage,$(FLOW_DIR)/pins.tcl))
 
 $(RESULTS_DIR)/4_scan.odb: $(RESULTS_DIR)/4_scan.sha | $(RESULTS_DIR)/3_pins.odb
@@ -183,31 +187,36 @@ layout: gds doc/layout.png
 
 # CI: checks of the placed design
 CHECK_PLACED = python3 $(FLOW_DIR)/check_placed.py --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-BAD_CASE_DIR := tests/cases/check_placed_bad
-BAD_CASES := $(wildcard $(BAD_CASE_DIR)/*.def)
+
+# The bad layouts and abstracts are drawn for the outline in use, and each
+# must fail on the one fault that it was drawn with.
+BAD_CASE_DIR := $(FLOW_BUILD)/bad_cases
+BAD_CASES = python3 tests/cases/bad_layouts.py --settings $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) \
+    --lef $(MACRO_LEFS) --output $(BAD_CASE_DIR)
 
 flow-checks: $(RESULTS_DIR)/7_repair.odb
 	$(call logged,$(LOG_DIR)/ci_check.log,$(call pnr_stage,$(FLOW_DIR)/ci_check.tcl))
 	@cat $(REPORTS_DIR)/ci_check.rpt
 
 check-placed: $(RESULTS_DIR)/7_repair.odb
-	$(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/outline.tcl --def $(RESULTS_DIR)/7_repair.def
+	$(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) --def $(RESULTS_DIR)/7_repair.def
 
-# Each bad case names the check that must fail on it in its first line. The
-# cases are drawn for an outline of their own, so that they stay bad when the
-# flow's outline moves.
+# Each bad case names the check that must fail on it in its first line
 check-placed-bad:
-	@test -n "$(BAD_CASES)" || { echo "no bad cases found"; exit 1; }
+	@$(BAD_CASES)
 	@mkdir -p $(LOG_DIR)
-	@for case in $(BAD_CASES); do \
+	@cases=$$(ls $(BAD_CASE_DIR)/check_placed/*.def 2>/dev/null); \
+	test -n "$$cases" || { echo "no bad cases found"; exit 1; }; \
+	for case in $$cases; do \
 	    check=$$(sed -n '1s/^# check: *//p' $$case); \
-	    if $(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(BAD_CASE_DIR)/outline.tcl \
-	        --def $$case --only $$check > $(LOG_DIR)/bad_$$(basename $$case .def).log 2>&1; then \
+	    log=$(LOG_DIR)/bad_$$(basename $$case .def).log; \
+	    if $(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) \
+	        --def $$case --only $$check > $$log 2>&1; then \
 	        echo "$$case: check $$check passed a bad layout"; exit 1; \
-	    elif ! grep -q "^check $$check *FAIL" $(LOG_DIR)/bad_$$(basename $$case .def).log; then \
-	        echo "$$case: check $$check did not run"; cat $(LOG_DIR)/bad_$$(basename $$case .def).log; exit 1; \
+	    elif ! grep -q "^check $$check *FAIL" $$log; then \
+	        echo "$$case: check $$check did not run"; cat $$log; exit 1; \
 	    else \
-	        echo "$$case: $$(grep "^check $$check" $(LOG_DIR)/bad_$$(basename $$case .def).log)"; \
+	        echo "$$case: $$(grep "^check $$check" $$log)"; \
 	    fi; \
 	done
 
@@ -216,11 +225,13 @@ ci-flow: flow-checks check-placed check-placed-bad
 # The same check on the routed layout, whose utilization counts the clock
 # tree and the hold buffers too
 check-final: $(FLOW_BUILD)/final.def
-	$(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/outline.tcl --def $(FLOW_BUILD)/final.def
+	$(CHECK_PLACED) --settings $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) --def $(FLOW_BUILD)/final.def
 
 # Feed points of the IR analysis, from the routed grid
+POWER_SOURCES ?= signoff/saic_eq_power.toml
+
 power-sources: $(FLOW_BUILD)/final.def
-	python3 $(FLOW_DIR)/power_sources.py --def $(FLOW_BUILD)/final.def --output signoff/saic_eq_power.toml
+	python3 $(FLOW_DIR)/power_sources.py --def $(FLOW_BUILD)/final.def --output $(POWER_SOURCES)
 
 # Equivalence of the netlists and the RTL
 # The layout adds the scan chains, so scan_en and test_mode are held at 0 and
@@ -344,20 +355,20 @@ pin-table:
 
 # The abstract against the outline and the routed pins
 CHECK_LEF = python3 $(FLOW_DIR)/check_lef.py
-LEF_BAD_DIR := tests/cases/check_lef_bad
-LEF_BAD_CASES := $(wildcard $(LEF_BAD_DIR)/*.lef)
 
 check-lef:
-	$(CHECK_LEF) --lef $(VIEWS_DIR)/saic_eq.lef --def $(FLOW_BUILD)/final.def --outline $(FLOW_DIR)/outline.tcl
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/saic_eq.lef --def $(FLOW_BUILD)/final.def --outline $(OUTLINE_TCL)
 
 # Each bad abstract names the check that must fail on it in its first line
 check-lef-bad:
-	@test -n "$(LEF_BAD_CASES)" || { echo "no bad abstracts found"; exit 1; }
+	@$(BAD_CASES)
 	@mkdir -p $(LOG_DIR)
-	@for case in $(LEF_BAD_CASES); do \
+	@cases=$$(ls $(BAD_CASE_DIR)/check_lef/*.lef 2>/dev/null); \
+	test -n "$$cases" || { echo "no bad abstracts found"; exit 1; }; \
+	for case in $$cases; do \
 	    check=$$(sed -n '1s/^# check: *\([a-z_]*\).*/\1/p' $$case); \
 	    log=$(LOG_DIR)/bad_lef_$$(basename $$case .lef).log; \
-	    if $(CHECK_LEF) --lef $$case --def $(LEF_BAD_DIR)/block.def --outline $(LEF_BAD_DIR)/outline.tcl \
+	    if $(CHECK_LEF) --lef $$case --def $(BAD_CASE_DIR)/check_lef/block.def --outline $(OUTLINE_TCL) \
 	        --only $$check > $$log 2>&1; then \
 	        echo "$$case: check $$check passed a bad abstract"; exit 1; \
 	    elif ! grep -q "^check $$check *FAIL" $$log; then \

@@ -7,7 +7,7 @@
 # hides hold misses at the top.
 
 source $env(FLOW_DIR)/settings.tcl
-source $env(FLOW_DIR)/outline.tcl
+source $env(OUTLINE_TCL)
 
 set views_dir $env(VIEWS_DIR)
 set corner $env(VIEWS_CORNER)

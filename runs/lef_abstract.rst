@@ -29,5 +29,7 @@ routed DEF and checks the five points. On the old abstract it failed three
 (outline, notch, TopMetal2); on the new one all five pass, also on the
 layouts of the closure run (``7cfbfb8``) and of release 1.0. ``make
 check-lef-bad`` runs it on nine bad abstracts under
-``tests/cases/check_lef_bad/``, each naming the check that must fail, and
-each failed it. Not tried: placing the abstract in a chip-level floorplan.
+``tests/cases/check_lef_bad/`` (drawn since release 2.0 by
+``tests/cases/bad_layouts.py`` for the outline in use), each naming the
+check that must fail, and each failed it. Not tried: placing the abstract
+in a chip-level floorplan.

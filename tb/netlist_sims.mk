@@ -6,8 +6,9 @@ endif
 PYTHON ?= python3
 DESIGN_JSON ?= design.json
 
+FLOW_BUILD ?= build/flow
 SIMS_BUILD := build/sims
-ROUTED_NETLIST := build/flow/final.v
+ROUTED_NETLIST := $(FLOW_BUILD)/final.v
 SIM_SEED ?= 1
 BROKEN_CHAIN ?= 3
 HELD_PORT ?= irq
