@@ -421,12 +421,90 @@ after symbol 2 is 0 (tail) with path metric 0, and every other state starts
 at ``2^24``. For ``n`` = 3 to 147, each new state takes the smaller of its
 two candidate metrics ``PM[prev] + mu[v]``. On a tie it takes the
 predecessor whose dropped symbol ``a_{n-3}`` is +1. The decision bit of the
-state is 1 when it took the predecessor with ``a_{n-3} = -1``. Path metrics
-are exact integers. The RTL may subtract a common value from all eight in
-any step, which changes no decision, as long as no metric overflows.
+state is 1 when it took the predecessor with ``a_{n-3} = -1``.
+
+Path metrics are held modulo ``2^w`` and two candidates are compared by
+the sign of their difference modulo ``2^w``, read as a ``w``-bit two's
+complement number. The candidate with the ``a_{n-3} = -1`` predecessor wins
+when that difference (``+1`` candidate minus ``-1`` candidate) is positive.
+This gives the decision of the exact integers whenever the exact
+difference lies below ``2^(w-1)`` in magnitude. A branch metric lies
+between -6.25 x 2^18 and 7.25 x 2^18 (``|ev| <= 2^15`` and
+``|A + P_1 + P_2 + P_3| <= 2^12 + 3 x 2^15``), so the branch-metric spread
+is ``D = 13.5 x 2^18``. Up to symbol 5 a candidate is a start metric (0 or
+``2^24``) plus at most three branch metrics, so two candidates differ by
+at most ``2^24 + 3D``. From symbol 6 on, every state is reached in three
+steps from any state, so with ``m`` the smallest metric four symbols
+earlier, every candidate lies between ``m`` plus four smallest branch
+metrics and ``m`` plus four largest, and two candidates differ by at most
+``4D = 14.2 x 10^6``. The worst difference is therefore
+``2^24 + 3D = 27.4 x 10^6``, below ``2^25``, and ``w = 26``. No port or
+register shows a metric, so its modulus is never visible.
 
 Traceback starts from state 0 after symbol 147, since the tail is +1, and
 gives the decisions ``â_n`` for ``n`` = 3 to 147.
+
+Schedule of the trellis. Each pass starts with 15 cycles of preparation,
+in which ``P_1`` to ``P_3``, the table ``E2[v] + 2^11`` and the constant
+part of ``lam`` are formed on the two multipliers. The detector then takes
+``y[n]`` at most once every four cycles and runs one butterfly a cycle,
+four a symbol. Butterfly ``j`` (0 to 3) reads the metrics of states ``2j``
+and ``2j+1`` and writes states ``j`` and ``j+4``, with the four branch
+metrics ``mu[v]`` for ``v = 8b + 2j + x``, where ``b`` is the new symbol's
+bit and ``x`` the dropped one. With ``c`` the cycle in which ``y[n]`` is
+taken:
+
+=============  ==========================================================
+cycle          step
+=============  ==========================================================
+c + 1          products ``P_1 y`` and ``P_2 y`` at the two multipliers
+c + 2          ``P_1 y`` held, product ``P_3 y``
+c + 3          symbol terms registered: ``P_1 y + P_2 y``, ``P_1 y - P_2 y``
+               and ``P_3 y - A y``, ``-P_3 y - A y``
+c + 4 + j      the four branch metrics of butterfly ``j`` registered:
+               ``E2`` read, the signed terms added and the sum rounded
+c + 5 + j      candidates: metrics of ``2j`` and ``2j+1`` read, branch
+               metrics added
+c + 6 + j      compare and select, states ``j`` and ``j+4`` written with
+               their decision bits
+c + 9          survivor word of symbol ``n`` registered, and written to the
+               store in c + 10
+=============  ==========================================================
+
+The bits of ``j`` are ``a_1`` and ``a_2``, so the ``P_1`` and ``P_2`` part
+of a butterfly is ``+t_0``, ``+t_1``, ``-t_1`` or ``-t_0`` for ``j`` = 0 to
+3, and the ``P_3`` and ``A`` part of ``a_0 = -1`` is the negated one of
+``a_0 = +1`` with ``a_3`` flipped. The loop from a metric read to its write
+is two cycles. The butterflies run in the order 0, 1, 2, 3, and the metrics
+are written in place, with one holding register for state 4:
+
+=========  ================================  ==============================
+butterfly  reads, in cycle                   writes, at the end of cycle
+=========  ================================  ==============================
+0          states 0 and 1, c + 5             states 0 and 4, c + 6
+1          states 2 and 3, c + 6             states 1 and 5, c + 7
+2          holding register and 5, c + 7     states 2 and 6, c + 8
+3          states 6 and 7, c + 8             states 3 and 7, c + 9
+=========  ================================  ==============================
+
+Butterfly 0 writes state 4 one cycle before butterfly 2 reads it, so the
+holding register takes the old metric of state 4 on the edge that writes
+the new one, and butterfly 2 reads the holding register. Every other state
+is read in or before the cycle at whose end it is written (state 1 read in
+c + 5 and written at the end of c + 7, state 5 read and written in c + 7,
+states 2, 3 and 6 read in c + 6, c + 6 and c + 8 and written at the end of
+c + 8, c + 9 and c + 8). So no butterfly reads a metric of its own symbol.
+Symbol ``n+1`` is taken in c + 4 at the earliest and reads states 0 and 1
+in c + 9, 2 and 3 in c + 10, the holding register and state 5 in c + 11
+and states 6 and 7 in c + 12, each after symbol ``n`` has written it. The
+holding register then holds the state-4 metric of symbol ``n``, which
+butterfly 0 of symbol ``n+1`` copied into it at the end of c + 10.
+
+A start loads the metrics with 0 for state 0 and ``2^24`` for the others.
+The eight decision bits of a symbol are collected over its four
+butterflies and written to the survivor store once, at the address ``n``.
+In the reliability pass no trellis runs, and ``y`` is taken every second
+cycle as before.
 
 Reliabilities (second pass only). With the decisions and ``â_0`` to
 ``â_2 = +1``, for ``m`` = 3 to 147 the residual is
@@ -467,7 +545,10 @@ the end of the previous burst's processing if that is later, to the
 handshake of its last soft-output word with the output always ready. The
 row latency (293) and the phase estimates below are the plan's. The
 testbench's sustained run prints ``FIGURE burst_cycles N``, the largest
-figure over its bursts.
+figure over its bursts. Each trellis pass takes four cycles a symbol since
+release 2.0, against the filter's two, which adds 290 cycles to each of
+the two passes. Release 1.0 measured 15,734 cycles, so about 16,300 are
+expected.
 
 =====================================================  ======================
 phase                                                  cycles
@@ -475,12 +556,12 @@ phase                                                  cycles
 correlation (16 groups of 29 reads) and timing search  470 + 270 = 740
 training QR, 23 rows                                   22 x 70 + 293 = 1,833
 back-substitution                                      250
-filter and Viterbi, first pass                         600
+filter and Viterbi, first pass, 145 x 4 + 310          890
 blind QR, 145 rows                                     144 x 70 + 293 = 10,373
 back-substitution                                      250
-second filter and Viterbi pass, reliabilities          1,000
+second filter and Viterbi pass, reliabilities          1,290
 soft store and output, control                         160
-total                                                  15,206, against 18,000
+total                                                  15,786, against 18,000
 =====================================================  ======================
 
 Clocks, resets and modes

@@ -73,6 +73,7 @@ and an assertion checks it.
 ==================  ===  ======  ===================================================
 port                dir  width   function
 ==================  ===  ======  ===================================================
+scan_en             in   1       test enable of the unit's clock gates
 s_axis_*            -    -       sample stream slave
 cfg_train_shift     in   4       ``CONFIG`` fields from ``axil_regs``
 cfg_blind_shift     in   4
@@ -104,6 +105,7 @@ order.
 ==================  ===  ======  ===================================================
 port                dir  width   function
 ==================  ===  ======  ===================================================
+scan_en             in   1       test enable of the unit's clock gates
 start               in   1       pulse
 tsc                 in   3       training code of the burst
 len                 in   9       ``L_b`` of the burst
@@ -186,6 +188,7 @@ ports, and loads the diagonal with ``load``.
 ==================  ===  ======  ===================================================
 port                dir  width   function
 ==================  ===  ======  ===================================================
+scan_en             in   1       test enable of the unit's clock gates
 start               in   1       pulse
 mode                in   2       0: forward and traceback, 1: reliabilities
 shift               in   4       row shift of the pass
@@ -205,8 +208,10 @@ done                out  1       pulse
 ==================  ===  ======  ===================================================
 
 Mode 0 runs the trellis over ``y[3..147]`` and the traceback, and leaves
-the decisions in ``decisions`` (bits 0 to 2 are 0, the tail). Mode 1 takes
-``y[3..147]`` again and the decisions, and sends the 29 soft words.
+the decisions in ``decisions`` (bits 0 to 2 are 0, the tail). It takes
+``y`` at most once every four cycles, one butterfly a cycle (specification,
+section Viterbi detector). Mode 1 takes ``y[3..147]`` again and the
+decisions, at most once every two cycles, and sends the 29 soft words.
 
 ``soft_out``
 ------------
@@ -214,6 +219,7 @@ the decisions in ``decisions`` (bits 0 to 2 are 0, the tail). Mode 1 takes
 ==================  ===  ======  ===================================================
 port                dir  width   function
 ==================  ===  ======  ===================================================
+scan_en             in   1       test enable of the unit's clock gates
 wr_valid, wr_ready  in   1, 1    soft words from ``viterbi`` (``wr_ready`` out)
 wr_data             in   32
 wr_last             in   1
@@ -253,4 +259,5 @@ synchronous crossing.
 
 Steps through the phases, selects the active bank's read port, keeps the
 burst's descriptor, latches ``RESULT``, flips ``done_toggle`` at the end of
-phase 9, and releases the bank.
+phase 9, and releases the bank. It also takes ``scan_en``, the test enable
+of its clock gates.

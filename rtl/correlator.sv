@@ -6,6 +6,7 @@
 module correlator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  tsc,
   input  logic [8:0]  len,
@@ -87,14 +88,17 @@ module correlator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      tsc_held <= 3'd0;
-      len_held <= 9'd0;
     end else if (start && !busy) begin
       busy <= 1'b1;
-      tsc_held <= tsc;
-      len_held <= len;
     end else if (done) begin
       busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      tsc_held <= tsc;
+      len_held <= len;
     end
   end
 
@@ -284,30 +288,48 @@ module correlator (
     energy <= (square_product.antenna == 2'd0 ? 33'd0 : energy) + {1'b0, product};
   end
 
-  // Strictly greater, so a tie keeps the smaller lag.
+  // lag count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      best_energy <= 33'd0;
-      best_lag <= 6'd0;
       compare_lag <= 6'd0;
       done <= 1'b0;
     end else if (start && !busy) begin
-      best_energy <= 33'd0;
-      best_lag <= 6'd0;
       compare_lag <= 6'd0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (square_energy.valid && square_energy.antenna == 2'd3) begin
-        if (energy > best_energy) begin
-          best_energy <= energy;
-          best_lag <= compare_lag;
-        end
         compare_lag <= compare_lag + 6'd1;
         if (compare_lag == 6'd63) begin
           done <= 1'b1;
         end
       end
+    end
+  end
+
+  // Strictly greater, so a tie keeps the smaller lag. The best energy and
+  // lag are cleared at every start, so they have no reset.
+  logic best_clear;
+  logic best_update;
+  logic best_clk;
+
+  assign best_clear = start && !busy;
+  assign best_update = square_energy.valid && square_energy.antenna == 2'd3 && energy > best_energy;
+
+  clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (best_clear || best_update),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    if (best_clear) begin
+      best_energy <= 33'd0;
+      best_lag <= 6'd0;
+    end else begin
+      best_energy <= energy;
+      best_lag <= compare_lag;
     end
   end
 

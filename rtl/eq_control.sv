@@ -6,6 +6,7 @@
 module eq_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic  [1:0] bank_full,
   output logic  [1:0] bank_release,
@@ -86,13 +87,6 @@ module eq_control (
     if (!rst_n) begin
       phase             <= IDLE;
       bank_select       <= 1'b0;
-      lag               <= '0;
-      len               <= '0;
-      tsc               <= '0;
-      slot              <= '0;
-      train_shift       <= 4'd3;
-      blind_shift       <= 4'd4;
-      diag_load         <= 12'd64;
       row_shift         <= 4'd3;
       row_blind         <= 1'b0;
       qr_first_n        <= '0;
@@ -101,19 +95,12 @@ module eq_control (
       filter_finished   <= 1'b0;
       detector_finished <= 1'b0;
       zero_diag_seen    <= 1'b0;
-      blind_residual    <= '0;
       done_toggle       <= 1'b0;
       result            <= '0;
     end else begin
       case (phase)
         IDLE: begin
           if (bank_full[bank_select]) begin
-            slot           <= desc_slot[3*bank_select +: 3];
-            tsc            <= desc_tsc[3*bank_select +: 3];
-            len            <= desc_len[9*bank_select +: 9];
-            train_shift    <= desc_train_shift[4*bank_select +: 4];
-            blind_shift    <= desc_blind_shift[4*bank_select +: 4];
-            diag_load      <= desc_diag_load[12*bank_select +: 12];
             zero_diag_seen <= 1'b0;
             corr_start     <= 1'b1;
             phase          <= CORRELATE;
@@ -122,7 +109,6 @@ module eq_control (
 
         CORRELATE: begin
           if (corr_done) begin
-            lag        <= corr_lag;
             row_shift  <= train_shift;
             row_blind  <= 1'b0;
             qr_first_n <= 8'd64;
@@ -178,7 +164,6 @@ module eq_control (
         BLIND_SOLVE: begin
           if (bs_done) begin
             zero_diag_seen    <= zero_diag_seen | zero_diag;
-            blind_residual    <= residual;
             filter_finished   <= 1'b0;
             detector_finished <= 1'b0;
             vit_mode          <= 2'd0;
@@ -236,5 +221,46 @@ module eq_control (
   end
 
   assign busy = (phase != IDLE);
+
+  // Burst figures
+  // Each is loaded before the phase that reads it, so none has a reset.
+  logic take_bank;
+  logic descriptor_clk;
+  logic residual_clk;
+
+  assign take_bank = (phase == IDLE) && bank_full[bank_select];
+
+  clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .enable  (take_bank),
+    .scan_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    slot        <= desc_slot[3*bank_select +: 3];
+    tsc         <= desc_tsc[3*bank_select +: 3];
+    len         <= desc_len[9*bank_select +: 9];
+    train_shift <= desc_train_shift[4*bank_select +: 4];
+    blind_shift <= desc_blind_shift[4*bank_select +: 4];
+    diag_load   <= desc_diag_load[12*bank_select +: 12];
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == CORRELATE && corr_done) begin
+      lag <= corr_lag;
+    end
+  end
+
+  clock_gate u_residual_gate (
+    .clk     (clk),
+    .enable  (phase == BLIND_SOLVE && bs_done),
+    .scan_en (scan_en),
+    .gclk    (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    blind_residual <= residual;
+  end
 
 endmodule

@@ -125,6 +125,7 @@ module saic_eq #(
   sample_in u_sample_in (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tvalid    (s_axis_tvalid),
@@ -279,6 +280,7 @@ module saic_eq #(
   eq_control u_eq_control (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .bank_full        (bank_full),
     .bank_release     (bank_release),
     .desc_slot        (desc_slot),
@@ -327,6 +329,7 @@ module saic_eq #(
   correlator u_correlator (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .start      (corr_start),
     .tsc        (tsc),
     .len        (len),
@@ -469,6 +472,7 @@ module saic_eq #(
   soft_out u_soft_out (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .wr_valid      (soft_valid),
     .wr_ready      (soft_ready),
     .wr_data       (soft_data),

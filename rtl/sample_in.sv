@@ -6,6 +6,7 @@
 module sample_in (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [31:0]      s_axis_tdata,
   input  logic [5:0]       s_axis_tuser,
@@ -180,26 +181,40 @@ module sample_in (
   end
 
   // descriptors
+  // A bank's descriptor is complete before the bank is marked full, so it
+  // has no reset. The fields taken at tlast load through a gate per bank.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      desc_slot <= '0;
-      desc_tsc <= '0;
-      desc_len <= '0;
-      desc_train_shift <= '0;
-      desc_blind_shift <= '0;
-      desc_diag_load <= '0;
-    end else if (taking) begin
-      if (!receiving) begin
-        desc_slot[fill_bank] <= s_axis_tuser[2:0];
-        desc_tsc[fill_bank] <= s_axis_tuser[5:3];
-      end
-      if (s_axis_tlast && length_ok) begin
-        desc_len[fill_bank] <= {1'b0, count[8:1]} + 9'd1;
-        desc_train_shift[fill_bank] <= cfg_train_shift;
-        desc_blind_shift[fill_bank] <= cfg_blind_shift;
-        desc_diag_load[fill_bank] <= cfg_diag_load;
-      end
+    if (taking && !receiving) begin
+      desc_slot[fill_bank] <= s_axis_tuser[2:0];
+      desc_tsc[fill_bank] <= s_axis_tuser[5:3];
     end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_desc
+    logic        desc_clk;
+    logic  [8:0] length;
+    logic  [3:0] train_shift;
+    logic  [3:0] blind_shift;
+    logic [11:0] diag_load;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (taking && s_axis_tlast && length_ok && fill_bank == 1'(bank)),
+      .scan_en (scan_en),
+      .gclk    (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk) begin
+      length <= {1'b0, count[8:1]} + 9'd1;
+      train_shift <= cfg_train_shift;
+      blind_shift <= cfg_blind_shift;
+      diag_load <= cfg_diag_load;
+    end
+
+    assign desc_len[bank] = length;
+    assign desc_train_shift[bank] = train_shift;
+    assign desc_blind_shift[bank] = blind_shift;
+    assign desc_diag_load[bank] = diag_load;
   end
 
 endmodule

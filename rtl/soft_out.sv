@@ -7,6 +7,7 @@
 module soft_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        wr_valid,
   output logic        wr_ready,
@@ -75,17 +76,9 @@ module soft_out (
       write_region  <= '0;
       write_word    <= '0;
       write_pending <= 1'b0;
-      write_addr    <= '0;
-      write_data    <= '0;
-      for (int r = 0; r < 4; r++) begin
-        slot[r] <= '0;
-      end
     end else begin
       write_pending <= write_accept;
       if (write_accept) begin
-        write_addr          <= {write_region, write_word};
-        write_data          <= wr_data;
-        slot[write_region]  <= wr_slot;
         if (write_close) begin
           write_word   <= '0;
           write_region <= write_region + 2'd1;
@@ -93,6 +86,28 @@ module soft_out (
           write_word <= write_word + 6'd1;
         end
       end
+    end
+  end
+
+  // The write register and the slots are read only after a write has
+  // loaded them, so they have no reset.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_accept),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= {write_region, write_word};
+    write_data <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_accept) begin
+      slot[write_region] <= wr_slot;
     end
   end
 
@@ -110,16 +125,10 @@ module soft_out (
       read_region   <= '0;
       read_word     <= '0;
       flight_valid  <= 1'b0;
-      flight_last   <= 1'b0;
-      flight_slot   <= '0;
       arrived_valid <= 1'b0;
-      arrived_last  <= 1'b0;
-      arrived_slot  <= '0;
     end else begin
       flight_valid <= read_issue;
       if (read_issue) begin
-        flight_last <= read_word == LAST_WORD;
-        flight_slot <= slot[read_region];
         if (read_word == LAST_WORD) begin
           read_word   <= '0;
           read_region <= read_region + 2'd1;
@@ -131,11 +140,21 @@ module soft_out (
       // the word waits on the read flop until the buffer takes it
       if (flight_valid) begin
         arrived_valid <= 1'b1;
-        arrived_last  <= flight_last;
-        arrived_slot  <= flight_slot;
       end else if (buffer_push) begin
         arrived_valid <= 1'b0;
       end
+    end
+  end
+
+  // last and slot of the words on their way
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      flight_last <= read_word == LAST_WORD;
+      flight_slot <= slot[read_region];
+    end
+    if (flight_valid) begin
+      arrived_last <= flight_last;
+      arrived_slot <= flight_slot;
     end
   end
 

@@ -34,6 +34,7 @@ module correlator_tb;
   correlator dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .start(start),
     .tsc(tsc),
     .len(len),

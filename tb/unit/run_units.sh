@@ -94,15 +94,15 @@ build sram sram_tb "${KIT_FLAGS[@]}" rtl/sram_256x32.sv rtl/sram_64x64.sv rtl/sr
 run sram sram - '^BENCH PASS$'
 
 gen sample_in tb/unit/sample_in_vectors.py --output "$VEC/sample_in"
-build sample_in sample_in_tb "${KIT_FLAGS[@]}" rtl/reset_sync.sv rtl/sample_in.sv rtl/sbuf_ram.sv rtl/sram_256x32.sv \
-  "$SRAM_256X32" "$SRAM_CORE" "${CELLS[@]}" tb/unit/sample_in_tb.sv
+build sample_in sample_in_tb "${KIT_FLAGS[@]}" rtl/reset_sync.sv rtl/clock_gate.sv rtl/sample_in.sv rtl/sbuf_ram.sv \
+  rtl/sram_256x32.sv "$SRAM_256X32" "$SRAM_CORE" "${CELLS[@]}" tb/unit/sample_in_tb.sv
 run sample_in_s1 sample_in sample_in '^BENCH PASS$' +vectors="$VEC/sample_in" +seed=1
 run sample_in_s2_gap0 sample_in sample_in '^BENCH PASS$' +vectors="$VEC/sample_in" +seed=2 +gap=0
 run sample_in_s3_gap50 sample_in sample_in '^BENCH PASS$' +vectors="$VEC/sample_in" +seed=3 +gap=50
 
 gen correlator tb/unit/correlator_vectors.py --output "$VEC/correlator"
-build correlator correlator_tb "${KIT_FLAGS[@]}" rtl/saic_pkg.sv rtl/correlator.sv rtl/sbuf_ram.sv rtl/sram_256x32.sv \
-  rtl/sram_64x64.sv "$SRAM_256X32" "$SRAM_64X64" "$SRAM_CORE" tb/unit/correlator_tb.sv
+build correlator correlator_tb "${KIT_FLAGS[@]}" rtl/saic_pkg.sv rtl/clock_gate.sv rtl/correlator.sv rtl/sbuf_ram.sv \
+  rtl/sram_256x32.sv rtl/sram_64x64.sv "$SRAM_256X32" "$SRAM_64X64" "$SRAM_CORE" "${CELLS[@]}" tb/unit/correlator_tb.sv
 run correlator correlator correlator '^BENCH PASS$' +vectors="$VEC/correlator"
 
 # QR boundary, register file, row builder
@@ -165,11 +165,11 @@ for t in 2 1; do
 done
 
 # back end: detector, soft output, registers
-gen viterbi tb/unit/viterbi_vectors.py "$VEC/viterbi.hex" "$VEC/viterbi_count.hex" --seed 1
-build viterbi viterbi_tb rtl/viterbi.sv tb/unit/viterbi_tb.sv
-run viterbi viterbi viterbi '^PASS viterbi:' +vectors="$VEC/viterbi.hex" +count="$VEC/viterbi_count.hex"
+gen viterbi tb/unit/viterbi_vectors.py --out "$VEC/viterbi" --seed 1
+build viterbi viterbi_tb "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/viterbi.sv "${CELLS[@]}" tb/unit/viterbi_tb.sv
+run viterbi viterbi viterbi '^PASS viterbi:' +vectors="$VEC/viterbi"
 
-build soft_out soft_out_tb rtl/soft_out.sv tb/unit/soft_out_tb.sv
+build soft_out soft_out_tb "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/soft_out.sv "${CELLS[@]}" tb/unit/soft_out_tb.sv
 run soft_out soft_out - '^PASS soft_out:'
 
 build axil_regs axil_regs_tb rtl/axil_regs.sv tb/unit/axil_regs_tb.sv

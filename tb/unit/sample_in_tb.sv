@@ -45,6 +45,7 @@ module sample_in_tb;
   sample_in dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tvalid(s_axis_tvalid),

@@ -4,6 +4,7 @@ module soft_out_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        wr_valid = 1'b0;
   logic        wr_ready;
   logic [31:0] wr_data = '0;
