@@ -49,7 +49,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
-synthesize -effort medium
+# Buffer trees as the layout keeps them: the flow removes no synthesis
+# buffers, so none is built as a stand-in for placement to replace.
+set_layout_estimate -figures {hand_over 0}
+
+# The highest effort: about 5% fewer cells than the default effort on this
+# design, for about four minutes of run time
+synthesize -effort max
 
 if {$mode eq "units"} {
     write_netlist $out_dir/units_T$taps.v
