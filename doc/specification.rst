@@ -425,10 +425,11 @@ state is 1 when it took the predecessor with ``a_{n-3} = -1``.
 
 Path metrics are held modulo ``2^w`` and two candidates are compared by
 the sign of their difference modulo ``2^w``, read as a ``w``-bit two's
-complement number. The candidate with the ``a_{n-3} = -1`` predecessor wins
-when that difference (``+1`` candidate minus ``-1`` candidate) is positive.
-This gives the decision of the exact integers whenever the exact
-difference lies below ``2^(w-1)`` in magnitude. A branch metric lies
+complement number. The candidate of the ``a_{n-3} = -1`` predecessor wins
+when its difference to the other (``-1`` candidate minus ``+1`` candidate)
+is negative, so a tie keeps the ``+1`` predecessor. This gives the decision
+of the exact integers whenever the exact difference lies below
+``2^(w-1)`` in magnitude. A branch metric lies
 between -6.25 x 2^18 and 7.25 x 2^18 (``|ev| <= 2^15`` and
 ``|A + P_1 + P_2 + P_3| <= 2^12 + 3 x 2^15``), so the branch-metric spread
 is ``D = 13.5 x 2^18``. Up to symbol 5 a candidate is a start metric (0 or
@@ -444,9 +445,9 @@ register shows a metric, so its modulus is never visible.
 Traceback starts from state 0 after symbol 147, since the tail is +1, and
 gives the decisions ``â_n`` for ``n`` = 3 to 147.
 
-Schedule of the trellis. Each pass starts with 15 cycles of preparation,
-in which ``P_1`` to ``P_3``, the table ``E2[v] + 2^11`` and the constant
-part of ``lam`` are formed on the two multipliers. The detector then takes
+Schedule of the trellis. Each pass starts with 16 cycles of preparation,
+in which ``P_1`` to ``P_3`` are formed one a cycle, and the table ``E2[v]``
+and the constant part of ``lam`` on the two multipliers. The detector then takes
 ``y[n]`` at most once every four cycles and runs one butterfly a cycle,
 four a symbol. Butterfly ``j`` (0 to 3) reads the metrics of states ``2j``
 and ``2j+1`` and writes states ``j`` and ``j+4``, with the four branch
@@ -462,7 +463,8 @@ c + 2          ``P_1 y`` held, product ``P_3 y``
 c + 3          symbol terms registered: ``P_1 y + P_2 y``, ``P_1 y - P_2 y``
                and ``P_3 y - A y``, ``-P_3 y - A y``
 c + 4 + j      the four branch metrics of butterfly ``j`` registered:
-               ``E2`` read, the signed terms added and the sum rounded
+               ``E2`` read, the signed terms and ``2^11`` added, the sum
+               rounded
 c + 5 + j      candidates: metrics of ``2j`` and ``2j+1`` read, branch
                metrics added
 c + 6 + j      compare and select, states ``j`` and ``j+4`` written with

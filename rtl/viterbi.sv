@@ -126,7 +126,7 @@ module viterbi (
   logic signed [15:0] p2;
   logic signed [15:0] p3;
   logic signed [35:0] lam_base;
-  logic        [30:0] e2_half [16];
+  logic        [30:0] e2 [16];
 
   // multipliers
   logic signed [15:0] operand_a0;
@@ -241,7 +241,7 @@ module viterbi (
 
         PREP: begin
           prep_step <= prep_step + 4'd1;
-          if (prep_step == 4'd14) begin
+          if (prep_step == 4'd15) begin
             state <= RUN;
           end
         end
@@ -291,7 +291,7 @@ module viterbi (
 
   // Preparation. P1 to P3 are formed one a step in steps 0 to 2 and shift
   // into place. Squares leave the multipliers two cycles after their
-  // operands. The table keeps E2 + 2^11, the half of the rounding of mu.
+  // operands.
   logic        products_clk;
   logic [15:0] channel_word;
 
@@ -320,18 +320,17 @@ module viterbi (
 
   clock_gate u_lam_base_gate (
     .clk     (clk),
-    .enable  (state == PREP && (prep_step == 4'd0 || prep_step == 4'd13 || prep_step == 4'd14)),
+    .enable  (state == PREP && (prep_step == 4'd0 || prep_step >= 4'd13)),
     .scan_en (scan_en),
     .gclk    (lam_base_clk)
   );
 
+  // P1^2, P2^2 and P3^2 are added in steps 13 to 15.
   always_ff @(posedge lam_base_clk) begin
     if (prep_step == 4'd0) begin
       lam_base <= 36'sd1 <<< (2 * amplitude_shift + 2);
-    end else if (prep_step == 4'd13) begin
-      lam_base <= lam_base + (36'(product0) <<< 2) + (36'(product1) <<< 2);
     end else begin
-      lam_base <= lam_base + (36'(product0) <<< 2);
+      lam_base <= lam_base + (36'(prep_step == 4'd14 ? product1 : product0) <<< 2);
     end
   end
 
@@ -349,12 +348,12 @@ module viterbi (
     );
 
     always_ff @(posedge pair_clk) begin
-      even <= product0[30:0] + 31'd2048;
-      odd  <= product1[30:0] + 31'd2048;
+      even <= product0[30:0];
+      odd  <= product1[30:0];
     end
 
-    assign e2_half[2 * k]     = even;
-    assign e2_half[2 * k + 1] = odd;
+    assign e2[2 * k]     = even;
+    assign e2[2 * k + 1] = odd;
   end
 
   // symbol pipeline, stage k is k cycles after the symbol is taken
@@ -415,8 +414,8 @@ module viterbi (
       operand_b1 <= p2;
     end else if (state == PREP) begin
       operand_b0 <= p3;
-      operand_a1 <= '0;
-      operand_b1 <= '0;
+      operand_a1 <= p2;
+      operand_b1 <= p2;
     end else if (!reliability) begin
       operand_b0 <= y_data;
       operand_a1 <= p2;
@@ -490,26 +489,27 @@ module viterbi (
   // mu[v] = rne(E2[v] + 2 (a1 P1 y + a2 P2 y + a3 P3 y - a0 A y), 12) with
   // v = {a0, j, a3}. The bits of j are a1 and a2, so the P1 and P2 part is
   // +t0, +t1, -t1 or -t0, and the u terms of a0 = -1 are the negated ones
-  // of a0 = +1 with a3 flipped. With the half already added, a sum whose low
-  // 12 bits are 0 was a tie, and clearing bit 0 of the quotient then rounds
-  // it to even.
+  // of a0 = +1 with a3 flipped. The sum takes the half, 2^11, as well, so
+  // a sum whose low 12 bits are 0 was a tie, and clearing bit 0 of the
+  // quotient then rounds it to even.
   logic signed [32:0] t_selected;
   logic signed [33:0] metric_sum [4];
   logic               mu_clk;
 
   assign t_selected = (index_b[1] ^ index_b[0]) ? term_t1 : term_t0;
 
+  // A negated term is added as its complement plus one.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic        [3:0] v;
       logic signed [32:0] u_selected;
-      logic signed [33:0] t_term;
-      logic signed [33:0] u_term;
+      logic        [33:0] t_term;
+      logic        [33:0] u_term;
       v = {k[1], index_b, k[0]};
       u_selected = (k[1] ^ k[0]) ? term_u1 : term_u0;
-      t_term = index_b[1] ? -(34'(t_selected) <<< 1) : 34'(t_selected) <<< 1;
-      u_term = k[1] ? -(34'(u_selected) <<< 1) : 34'(u_selected) <<< 1;
-      metric_sum[k] = 34'({3'b000, e2_half[v]}) + t_term + u_term;
+      t_term = {34{index_b[1]}} ^ (34'(t_selected) <<< 1);
+      u_term = {34{k[1]}} ^ (34'(u_selected) <<< 1);
+      metric_sum[k] = 34'({3'b000, e2[v]}) + t_term + u_term + 34'(index_b[1]) + 34'(k[1]) + 34'd2048;
     end
   end
 
@@ -567,13 +567,14 @@ module viterbi (
     end
   end
 
-  // Compare by the sign of the modular difference; a tie keeps the
-  // predecessor whose a_{n-3} is +1.
+  // Compare by the sign of the modular difference. The candidate of the
+  // predecessor whose a_{n-3} is -1 wins only when it is smaller, so a tie
+  // keeps the other.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [METRIC_WIDTH-1:0] difference;
-      difference = candidate[2 * b] - candidate[2 * b + 1];
-      decision[b] = !difference[METRIC_WIDTH-1] && difference != '0;
+      difference = candidate[2 * b + 1] - candidate[2 * b];
+      decision[b] = difference[METRIC_WIDTH-1];
       metric_new[b] = decision[b] ? candidate[2 * b + 1] : candidate[2 * b];
     end
   end
@@ -780,37 +781,65 @@ module viterbi (
                         : lam_base + (36'(projection) <<< 2);
   end
 
-  // mag = min(127, max(0, rne(lam, 26 - 2 sh)))
-  logic  [4:0] soft_shift;
-  logic [35:0] low_mask;
-  logic signed [35:0] lam_floor;
-  logic        lam_round;
-  logic        lam_sticky;
+  // mag = min(127, max(0, rne(lam, 26 - 2 sh))). The shift is even and
+  // fixed for a pass, so each row shift takes its own bits: the seven of
+  // the floor and the round bit, the sticky bits below them, and the bits
+  // above, any of which makes the value too large.
+  logic [7:0] lam_field;
+  logic       lam_sticky;
+  logic       lam_above;
 
   always_comb begin
     case (row_shift)
-      4'd3:    soft_shift = 5'd20;
-      4'd4:    soft_shift = 5'd18;
-      4'd5:    soft_shift = 5'd16;
-      4'd6:    soft_shift = 5'd14;
-      4'd7:    soft_shift = 5'd12;
-      4'd8:    soft_shift = 5'd10;
-      4'd9:    soft_shift = 5'd8;
-      default: soft_shift = 5'd6;
+      4'd3: begin
+        lam_field  = lam[26:19];
+        lam_sticky = lam[18:0] != '0;
+        lam_above  = lam[34:27] != '0;
+      end
+      4'd4: begin
+        lam_field  = lam[24:17];
+        lam_sticky = lam[16:0] != '0;
+        lam_above  = lam[34:25] != '0;
+      end
+      4'd5: begin
+        lam_field  = lam[22:15];
+        lam_sticky = lam[14:0] != '0;
+        lam_above  = lam[34:23] != '0;
+      end
+      4'd6: begin
+        lam_field  = lam[20:13];
+        lam_sticky = lam[12:0] != '0;
+        lam_above  = lam[34:21] != '0;
+      end
+      4'd7: begin
+        lam_field  = lam[18:11];
+        lam_sticky = lam[10:0] != '0;
+        lam_above  = lam[34:19] != '0;
+      end
+      4'd8: begin
+        lam_field  = lam[16:9];
+        lam_sticky = lam[8:0] != '0;
+        lam_above  = lam[34:17] != '0;
+      end
+      4'd9: begin
+        lam_field  = lam[14:7];
+        lam_sticky = lam[6:0] != '0;
+        lam_above  = lam[34:15] != '0;
+      end
+      default: begin
+        lam_field  = lam[12:5];
+        lam_sticky = lam[4:0] != '0;
+        lam_above  = lam[34:13] != '0;
+      end
     endcase
   end
 
-  assign low_mask   = (36'd1 << (soft_shift - 5'd1)) - 36'd1;
-  assign lam_floor  = lam >>> soft_shift;
-  assign lam_round  = lam[6'(soft_shift) - 6'd1];
-  assign lam_sticky = (lam & low_mask) != 36'd0;
-
   always_ff @(posedge clk) begin
     if (stage[6] && reliability) begin
-      mag_negative <= lam_floor < 0;
-      mag_large    <= lam_floor > 36'sd127;
-      mag_floor    <= lam_floor[6:0];
-      mag_up       <= lam_round & (lam_sticky | lam_floor[0]);
+      mag_negative <= lam[35];
+      mag_large    <= !lam[35] && lam_above;
+      mag_floor    <= lam_field[7:1];
+      mag_up       <= lam_field[0] & (lam_sticky | lam_field[1]);
     end
   end
 
