@@ -746,19 +746,20 @@ included, so its area is::
 
 Utilization is the placed cell area (scan flops and repair buffers in,
 clock tree not yet built) plus the macro area, over the L core. The outline
-was fixed at RTL freeze from the cell area measured after placement and
-repair on the provisional outline, 1,089,934 um2, with 326,059 um2 of
-macros: 53% needs an L core of 2,671,685 um2, and W is rounded up to a
-multiple of 4 um.
+is fixed at each RTL freeze from the cell area measured after placement and
+repair on a provisional outline. At the 2.0 freeze that area was 936,570
+um2, with 326,059 um2 of macros, so 53% needs an L core of 2,382,319 um2,
+and W is rounded up to a multiple of 4 um.
 
-=========================  ===================
-quantity                   frozen value
-=========================  ===================
-W x H                      2,084 x 1,563 um
-notch corner (x, y)        1,354.6, 859.65 um
-bounding box               3,257,292 um2
-L core                     2,671,729 um2
-=========================  ===================
+=========================  ===================  ===================
+quantity                   release 2.0          release 1.0
+=========================  ===================  ===================
+W x H                      1,972 x 1,479 um     2,084 x 1,563 um
+notch, W x H               690.2 x 665.55 um    729.4 x 703.35 um
+notch corner (x, y)        1,281.8, 813.45 um   1,354.6, 859.65 um
+bounding box               2,916,588 um2        3,257,292 um2
+L core                     2,388,605 um2        2,671,729 um2
+=========================  ===================  ===================
 
 The data flow runs from west to east. The four sample buffers form a
 2 x 2 block at the west end of the north arm, the upper row in R0 and the
