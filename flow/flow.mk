@@ -336,7 +336,7 @@ VECTOR_CASES := workload lengths edges config tsc
 views: $(FLOW_BUILD)/final.gds
 	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || { echo "no extraction in $(SIGNOFF_OUT)"; exit 1; }
 	@test -f $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || { echo "no extraction in $(SIGNOFF_OUT)"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	@for view in layout func shift slow fast; do \
 	    $(call logged,$(LOG_DIR)/views_$$view.log,$(VIEWS_ENV) VIEWS_CORNER=$$view \
 	        $(call pnr_stage,$(FLOW_DIR)/views.tcl)) || exit 1; \
