@@ -102,7 +102,7 @@ yet on the integrated design, the README's list of open items says so.
      - high
      - the detector has no ``scan_en``, so about a thousand flops of its E2 table, metrics, products and accumulators, once behind clock gates, get no clock in shift and every chain through them stops
      - every unit that gains a clock gate takes ``scan_en`` as the gates' test enable; the units table lists the port
-     - scan shift simulation of the routed netlist through every chain; the clock report's check that every gate's test pin is ``scan_en``
+     - scan shift simulation of the routed netlist through every chain; the scan stage of the flow stops on a gate whose test enable is not ``scan_en``
    * - D2
      - medium
      - one butterfly a cycle in the order 0, 1, 2, 3 with a two-cycle loop: butterfly 0 writes the new ``PM[4]`` before butterfly 2 reads the old one, so states 2 and 6 take a metric of the same symbol; every order has such a conflict

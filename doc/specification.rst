@@ -81,28 +81,44 @@ TSC    bits
 Cells at the first synthesis
 ----------------------------
 
-The plan estimated about 33,000 cells. The first synthesis of the whole RTL
-(slow corner, registers kept, clock gates then inferred, before scan and
-repair) gave the counts below, so the planned size is corrected to about
-62,000 cells at T = 2. The largest excess is the detector, whose branch
-metric tables and 31-bit path metrics are held in flops, and the register
-file and sequencer, whose enables and row buffers the plan had not
-counted. No logic was added or removed to reach a number.
+The plan estimated about 33,000 cells. The first synthesis of release 1.0
+gave 61,628 cells at T = 2, most of the excess in the detector (25,237
+cells against 5,500), which formed all 16 branch metrics and all eight
+add-compare-select steps of a symbol at once on 31-bit metrics, and in the
+register file and sequencer, whose enables and row buffers the plan had
+not counted. Release 2.0 rebuilt the detector with one butterfly a cycle
+(section Viterbi detector) and took the reset off every data register
+that is written before it is read. The 2.0 plan gives the detector at most
+10,000 cells and the block about 44,000.
 
-==================  ===========  ===========  ============
-unit                T = 1        T = 2        plan, T = 2
-==================  ===========  ===========  ============
-``eq_solver``       21,712       25,692       18,200
-``viterbi``         25,287       25,237       5,500
-``correlator``      4,902        4,881        3,000
-``row_builder``     2,062        2,086        800
-``sample_in``       842          842          800
-``axil_regs``       775          774          1,200
-``soft_out``        721          709          800
-``eq_control``      529          523          600
-wrappers, top       890          884          1,100
-total               57,720       61,628       32,000
-==================  ===========  ===========  ============
+The table gives the cells by unit from builds that keep the hierarchy
+(``make synth-units``: slow corner, registers kept, clock gates from the
+RTL, before scan and repair), with the synthesis script of release 2.0
+for both RTL versions. No logic was added or removed to reach a number.
+
+==================  ===========  ===========  ===========  =============
+unit                1.0, T = 2   2.0, T = 1   2.0, T = 2   2.0 plan
+==================  ===========  ===========  ===========  =============
+``eq_solver``       25,269       21,147       25,138       18,200
+``viterbi``         22,997       11,375       11,357       10,000
+``correlator``      4,668        4,609        4,602        3,000
+``row_builder``     1,955        1,824        1,914        800
+``soft_out``        642          585          579          800
+``sample_in``       637          497          503          800
+``axil_regs``       488          483          497          1,200
+``eq_control``      459          382          385          600
+wrappers, top       904          849          843          1,100
+total               58,019       41,751       45,818       about 44,000
+==================  ===========  ===========  ===========  =============
+
+The flat netlist of the 2.0 RTL has 45,728 cells. The detector stays
+about 14% above its plan. Its 1,920 flops are a sixth of it (the ``E2``
+table alone 496, the metrics and holding register 234, the reliability
+datapath about 300, the decisions 145). By the synthesis estimate the two
+multipliers take about 17,000 um2 and the four branch-metric sums of a
+butterfly, each three signed terms and ``E2`` rounded to 22 bits, about
+12,000 um2, against about 91,000 um2 of logic in all. The library has no
+adder cells, so every bit of a sum costs several cells.
 
 Processing phases
 -----------------
@@ -547,10 +563,12 @@ the end of the previous burst's processing if that is later, to the
 handshake of its last soft-output word with the output always ready. The
 row latency (293) and the phase estimates below are the plan's. The
 testbench's sustained run prints ``FIGURE burst_cycles N``, the largest
-figure over its bursts. Each trellis pass takes four cycles a symbol since
-release 2.0, against the filter's two, which adds 290 cycles to each of
-the two passes. Release 1.0 measured 15,734 cycles, so about 16,300 are
-expected.
+figure over its bursts. Since release 2.0 the trellis takes a symbol at
+most every four cycles, which the table counts as 290 cycles more in each
+pass. In the sustained run the filter delivers ``y`` every five cycles
+(1,692 of 1,740 gaps in the trellis passes, the rest four), so the
+trellis keeps up with it: the 2.0 sign-off measured 15,746 cycles against
+the 15,734 of release 1.0.
 
 =====================================================  ======================
 phase                                                  cycles
@@ -621,10 +639,10 @@ Every group of 16 or more flops that loads under one enable is clocked
 through its own ``clock_gate`` instance, the wrapper of the kit's latch
 gate ``sg13g2_slgcp_1``. The gate takes the group's write enable, and its
 flops load on every edge that it passes, with no enable multiplexer. The
-test enable of every gate is the port ``scan_en``, passed down through
-``eq_solver`` and ``row_builder``, so that shift reaches every flop.
-Synthesis adds no gates of its own. At T = 2 there are 178 gates in front
-of 3,485 flops, all on ``core_clk``:
+test enable of every gate is the port ``scan_en``, passed down to every
+unit that holds a gate, so that shift reaches every flop. Synthesis adds
+no gates of its own. At T = 2 there are 214 gates in front of 5,413 flops,
+all on ``core_clk``:
 
 ================  ==============================================  =====  ==============
 unit              registers                                       gates  flops per gate
@@ -650,6 +668,30 @@ unit              registers                                       gates  flops p
 ``st_filter``     ``queue``, one gate per entry                   2      16
 ``row_builder``   ``row_data`` of the antennas, one gate per tap  2      64
 ``row_builder``   ``row_data`` of the symbols                     1      64
+``viterbi``       ``row_shift``, ``channel`` and the amplitude    1      56
+``viterbi``       ``p1`` to ``p3``                                1      48
+``viterbi``       ``lam_base``                                    1      36
+``viterbi``       ``E2`` table, one gate per pair of entries      8      62
+``viterbi``       ``operand_a0``                                  1      16
+``viterbi``       ``operand_b0``, ``operand_a1``, ``operand_b1``  1      48
+``viterbi``       ``p1y``                                         1      32
+``viterbi``       symbol terms ``term_t0`` to ``term_u1``         1      132
+``viterbi``       ``mu``                                          1      88
+``viterbi``       ``candidate``                                   1      104
+``viterbi``       path metrics, one gate per butterfly            4      52
+``viterbi``       ``metric_held``                                 1      26
+``viterbi``       ``decided``                                     1      145
+``viterbi``       ``y_hold``                                      1      16
+``viterbi``       ``finished``, ``acc_a`` to ``acc_c``            1      132
+``viterbi``       ``projection``                                  1      33
+``viterbi``       ``lam``                                         1      36
+``viterbi``       ``word_low``                                    1      24
+``viterbi``       output buffer, one gate per word                2      32
+``sample_in``     descriptor of each bank                         2      29
+``correlator``    ``best_energy``, ``best_lag``                   1      39
+``eq_control``    burst descriptor copy                           1      35
+``eq_control``    ``blind_residual``                              1      16
+``soft_out``      ``write_addr``, ``write_data``                  1      40
 ================  ==============================================  =====  ==============
 
 The flop counts are those of the synthesized netlist, which drops the
@@ -665,16 +707,20 @@ smaller is the gate as a node of the tree: it samples its enable at a
 clock that runs ahead of its flops by its own delay (0.11 to 0.29 ns at
 the slow corner for loads of 1 to 39 fF) plus the leaf buffer below it,
 and every gate is one more branch that the tree builder must balance, in
-leaf clusters of at most 8 sinks. Below 16 flops the design has only seven
-enable groups, 58 flops of counters and addresses in the control of the
-filter, sequencer, back-substitution and row builder. Gating them would
-save at most about 840 um2 (0.07% of the cell area), so they keep their
-multiplexers, and every gate drives at least two leaf clusters.
+leaf clusters of at most 8 sinks. Below 16 flops the 2.0 netlist has 152
+flops in small enable groups without a reset, such as the detector's
+decision byte and soft magnitude, descriptor fields of the sample input
+and the soft output, and counters and addresses in the filter, sequencer,
+back-substitution and row builder. They keep their multiplexers, so every
+gate drives at least two leaf clusters.
 
-About 2,800 flops have both an enable and a synchronous reset, 2,261 of
-them in the Viterbi detector. They keep their multiplexers too, because a
-gate in front of them would also have to open during the reset, and their
-writes stand in the state machines' own blocks.
+Registers that are written before they are read carry no reset, so they
+join gate groups, while control flops and handshakes keep the synchronous
+reset. In the 2.0 netlist 412 flops have both an enable and a synchronous
+reset, 77 of them in the detector, all of them counters, state, valid
+flags, pointers or registers whose reset value the interface specifies.
+They keep their multiplexers, because a gate in front of them would also
+have to open during the reset.
 
 Memories
 --------
