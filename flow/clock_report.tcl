@@ -10,6 +10,11 @@ source $env(FLOW_DIR)/common.tcl
 
 read_db $env(CLOCK_REPORT_ODB)
 read_timing_libraries
+
+# The port budgets count from the built trees' mean arrival, as in the flow
+# and the sign-off. Without this the ports launch at an ideal clock, and the
+# gating check of a gate whose enable comes from a port reads 0.37 ns short.
+set ::clock_tree_built 1
 read_constraints
 read_spef -corner slow $env(CLOCK_REPORT_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $env(CLOCK_REPORT_SPEF_DIR)/fast_1p32V_m40C.spef
