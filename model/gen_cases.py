@@ -297,6 +297,16 @@ signal back. They are scaled to a peak of a quarter of full scale. Symbol
 hold only interferer and noise. A normal burst holds 156 samples per
 phase, so at lags above 8 the last symbols of the burst fall beyond
 ``L_b`` and read as 0.
+
+Bad layouts
+-----------
+
+``bad_layouts.py`` draws the bad placed layouts and bad LEF abstracts on
+which the layout checks must fail (``make check-placed-bad`` and ``make
+check-lef-bad``). It draws them for the outline in use, from the flow's
+settings and outline file, into the build folder, so that they follow the
+outline when it changes. Each names in its first line the check that must
+fail on it.
 """
 
 
