@@ -4,11 +4,14 @@ Integration notes for ``saic_eq``
 ``saic_eq`` is a hard block with one instance on the modem chip. It takes
 the receive front end's samples on its west edge and gives soft decisions
 to the channel decoder on its south edge, with the AXI4-Lite port, the
-interrupt, clocks, resets and test pins also on the south edge.
+interrupt, clocks, resets and test pins also on the south edge. Its
+outline is an L in a bounding box of 1,972 x 1,479 um (2,916,588 um2),
+whose north-east notch belongs to the transceiver's receive ADC (section
+Pins).
 
-The figures below come from the run of ``make signoff`` on commit
-``7cfbfb8`` (sign-off folder ``build/signoff/saic_eq``), unless a figure
-names another source.
+The figures below come from the 2.0 closure run, ``make signoff
+SIGNOFF_FLAGS=--record`` on commit ``4221619`` (sign-off folder
+``build/signoff/saic_eq``), unless a figure names another source.
 
 Clocks
 ------
@@ -35,12 +38,16 @@ these figures:
 =========  ===================  =====================  ===================
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
-core_clk   1.373 ns             0.876 ns               0.598 ns
-axi_clk    1.342 ns             0.844 ns               0.571 ns
+core_clk   1.472 ns             0.949 ns               0.655 ns
+axi_clk    1.469 ns             0.924 ns               0.628 ns
 =========  ===================  =====================  ===================
 
-Inside the block the skew between registers is 0.150 ns, and the port
-registers lie within 0.076 ns of the mean (slow corner).
+The slow and fast figures are the tree means of the clock report of the
+routed layout (``build/flow/reports/clock_trees.rpt``), and the typical
+ones come from the sign-off's timing. Inside the block the skew between
+registers is 0.179 ns. The port registers lie within 0.085 ns of the mean
+in function, and within 0.091 ns in shift, where ``scan_en`` makes every
+register a port register (slow corner).
 
 In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
 phase and within the same 100 ps of each other.
@@ -109,10 +116,11 @@ and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
 (section Views). Every port path met its budget at every corner and in
-both modes. The outputs have at least +1.245 ns of setup slack
-(``s_axis_tready``, slow corner) and +0.153 ns of hold slack (``irq``, fast
-corner). In function ``test_mode``, ``scan_en`` and ``scan_in`` are held
-at 0 and have no budget. The reset pins have none either (section Resets).
+both modes. The outputs have at least +1.412 ns of setup slack
+(``s_axis_tready``, slow corner) and +0.162 ns of hold slack
+(``s_axil_rdata[15]``, fast corner). In function ``test_mode``,
+``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
+pins have none either (section Resets).
 
 Power
 -----
@@ -120,37 +128,41 @@ Power
 The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``, 4 um wide
 and running north to south, one of each net every 75.6 um. In block
 coordinates the ``VDD`` straps stand at x = 67.88 + 75.6 k um and the
-``VSS`` straps at x = 30.08 + 75.6 k um. West of the notch they run from
-y = 11 um to y = 1,550 um, and below the notch to y = 848 um.
+``VSS`` straps at x = 30.08 + 75.6 k um, 26 of each. The straps west of
+x = 1,272 um run from y = 11 um to y = 1,467 um (16 of ``VDD`` and 17 of
+``VSS``), and the others end at y = 802 um, below the notch.
 
 The chip feeds the block from its TopMetal2 straps, which must run east to
 west across the TopMetal1 straps at a pitch of 150 um or less for each
 net, and must be joined to them by TopVia2 at every crossing. The block's
 static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
-y = 150 k um for ``VSS``, which gives 230 crossings for each net, and
-feeds the grid only there. A crossing carries 0.20 mA on average at the
-typical corner (46.8 mA over 230), against 10 mA for one TopVia2 cut.
+y = 150 k um for ``VSS``, which gives 210 crossings for ``VDD`` and 198
+for ``VSS``, and feeds the grid only there. At the typical corner a
+crossing carries 0.15 mA on average on ``VDD`` (32.4 mA over 210) and
+0.16 mA on ``VSS`` (32.4 mA over 198), against 10 mA for one TopVia2 cut.
 TopMetal2 over the block belongs to the chip, and the notch belongs to the
 receive ADC.
 
 The block's own limit is a static drop of 2% per rail, from the crossings
 to the cells (specification, section Floorplan). The worst drop found is
-0.102% on ``VDD`` (1.23 mV, at (921.65, 1254.47) um) and 0.042% on
-``VSS`` (0.502 mV, at (959.00, 1470.72) um), static and with ideal supplies
-at the 230 crossings. The drop of the chip's grid up to the crossings adds
+0.078% on ``VDD`` (0.939 mV, at (27.36, 771.61) um) and 0.043% on
+``VSS`` (0.515 mV, at (316.43, 578.59) um), static and with ideal supplies
+at those crossings. The drop of the chip's grid up to the crossings adds
 to the block's, so the chip's budget must hold both. We ask for a share of
-0.2% per rail for the block, which covers the drop found about twice, and
-leave the rest of the chip's budget to the chip's grid.
+0.2% per rail for the block, which covers the larger drop found about two
+and a half times, and leave the rest of the chip's budget to the chip's
+grid.
 
-The workload draws 56.18 mW at the typical corner (1.20 V, 25 C), with
+The workload draws 38.84 mW at the typical corner (1.20 V, 25 C), with
 both clocks at their functional periods. The clock network takes
-15.68 mW, the registers 34.15 mW, the logic 6.25 mW and the SRAMs 0.09 mW,
-and leakage is 0.039 mW of the total. The block holds about 1.1 nF of
-decap between ``VDD`` and ``VSS`` (runs, record Decap before detailed
-routing). The activity comes from the
-testbench's sustained run (``workload``, 664 us) on the layout's netlist
-without cell delays, so glitch power is left out, and the SRAMs' share
-rests on their Liberty views as the kit ships them. No figure was made at the slow or fast corner.
+10.30 mW, the registers 22.34 mW, the logic 6.11 mW and the SRAMs 0.09 mW,
+and leakage is 0.037 mW of the total. The block holds 28,804
+``sg13g2_decap_8`` and 4,327 ``sg13g2_decap_4`` cells, about 1.10 nF
+between ``VDD`` and ``VSS`` (runs, record Decap before detailed routing).
+The activity comes from the testbench's sustained run (``workload``,
+665 us) on the layout's netlist without cell delays, so glitch power is
+left out, and the SRAMs' share rests on their Liberty views as the kit
+ships them. No figure was made at the slow or fast corner.
 
 Scan
 ----
@@ -161,11 +173,11 @@ The block has full scan with eight chains, each from ``scan_in[k]`` to
 =========  ==========  ======================================
 chains     clock       flops
 =========  ==========  ======================================
-0 to 6     core_clk    1,235 each, 1,236 in chains 3 and 6
+0 to 6     core_clk    1,176 each
 7          axi_clk     98
 =========  ==========  ======================================
 
-That makes 8,745 flops, every register of the block. The order of each
+That makes 8,330 flops, every register of the block. The order of each
 chain is traced from the routed netlist by ``make scan-sim`` into
 ``build/sims/scan-sim/chains.txt``, and a pattern of 512 bits shifted
 through every chain of that netlist passed.
@@ -223,8 +235,9 @@ Known weaknesses
 What is not signed off
 ----------------------
 
-The block is signed off: the sign-off command's verdict for the run on
-``7cfbfb8`` is ``SIGNOFF PASS``, with 29 checks passed and none open.
+The block is signed off: the sign-off command's verdict for the 2.0
+closure run on ``4221619`` is ``SIGNOFF PASS``, with 29 checks passed and
+none open.
 These points stand outside what it judges:
 
 * Metal density was not checked, and the block has no fill of its own. It
@@ -254,11 +267,11 @@ West edge, from south to north:
 ======================  ======  ==================  =========  ========
 pin                     layer   position (um)       direction  clock
 ======================  ======  ==================  =========  ========
-``s_axis_tvalid``       Metal3  1124.34             input      core_clk
-``s_axis_tuser[5:0]``   Metal3  1126.44 to 1137.36  input      core_clk
-``s_axis_tready``       Metal3  1139.88             output     core_clk
-``s_axis_tlast``        Metal3  1141.98             input      core_clk
-``s_axis_tdata[31:0]``  Metal3  1144.08 to 1212.12  input      core_clk
+``s_axis_tvalid``       Metal3  1041.18             input      core_clk
+``s_axis_tuser[5:0]``   Metal3  1043.28 to 1054.20  input      core_clk
+``s_axis_tready``       Metal3  1056.72             output     core_clk
+``s_axis_tlast``        Metal3  1058.82             input      core_clk
+``s_axis_tdata[31:0]``  Metal3  1060.92 to 1128.96  input      core_clk
 ======================  ======  ==================  =========  ========
 
 South edge, from west to east:
@@ -266,45 +279,45 @@ South edge, from west to east:
 =======================  ======  ==================  =========  ========
 pin                      layer   position (um)       direction  clock
 =======================  ======  ==================  =========  ========
-``core_clk``             Metal2  1030.08             input      clock
-``core_rst_n``           Metal2  1038.24             input      core_clk
-``axi_rst_n``            Metal2  1045.92             input      axi_clk
-``axi_clk``              Metal2  1054.08             input      clock
-``scan_en``              Metal2  1062.24             input      none
-``scan_in[0:7]``         Metal2  1064.16 to 1079.52  input      none
-``scan_out[0:7]``        Metal2  1081.92 to 1097.28  output     none
-``test_mode``            Metal2  1099.20             input      none
-``irq``                  Metal2  1101.60             output     axi_clk
-``s_axil_araddr[0:7]``   Metal2  1104.00 to 1119.36  input      axi_clk
-``s_axil_arready``       Metal2  1121.28             output     axi_clk
-``s_axil_arvalid``       Metal2  1123.68             input      axi_clk
-``s_axil_awaddr[0:7]``   Metal2  1125.60 to 1141.44  input      axi_clk
-``s_axil_awready``       Metal2  1143.36             output     axi_clk
-``s_axil_awvalid``       Metal2  1145.76             input      axi_clk
-``s_axil_bready``        Metal2  1147.68             input      axi_clk
-``s_axil_bresp[0:1]``    Metal2  1150.08 to 1152.00  output     none
-``s_axil_bvalid``        Metal2  1154.40             output     axi_clk
-``s_axil_rdata[0:31]``   Metal2  1156.80 to 1224.96  output     axi_clk
-``s_axil_rready``        Metal2  1226.88             input      axi_clk
-``s_axil_rresp[0:1]``    Metal2  1229.28 to 1231.20  output     none
-``s_axil_rvalid``        Metal2  1233.60             output     axi_clk
-``s_axil_wdata[0:19]``   Metal2  1236.00 to 1277.76  input      axi_clk
-``s_axil_wdata[20:31]``  Metal2  1279.68 to 1304.16  input      none
-``s_axil_wready``        Metal2  1306.08             output     axi_clk
-``s_axil_wstrb[0:2]``    Metal2  1308.48 to 1312.80  input      axi_clk
-``s_axil_wstrb[3]``      Metal2  1315.20             input      none
-``s_axil_wvalid``        Metal2  1317.12             input      axi_clk
-``m_axis_tdata[0:31]``   Metal2  1319.52 to 1387.68  output     core_clk
-``m_axis_tlast``         Metal2  1389.60             output     core_clk
-``m_axis_tready``        Metal2  1392.00             input      core_clk
-``m_axis_tuser[0:2]``    Metal2  1394.40 to 1398.72  output     core_clk
-``m_axis_tvalid``        Metal2  1400.64             output     core_clk
+``core_clk``             Metal2  973.92              input      clock
+``core_rst_n``           Metal2  982.08              input      core_clk
+``axi_rst_n``            Metal2  990.24              input      axi_clk
+``axi_clk``              Metal2  997.92              input      clock
+``scan_en``              Metal2  1006.08             input      none
+``scan_in[0:7]``         Metal2  1008.00 to 1023.84  input      none
+``scan_out[0:7]``        Metal2  1025.76 to 1041.12  output     none
+``test_mode``            Metal2  1043.52             input      none
+``irq``                  Metal2  1045.44             output     axi_clk
+``s_axil_araddr[0:7]``   Metal2  1047.84 to 1063.20  input      axi_clk
+``s_axil_arready``       Metal2  1065.60             output     axi_clk
+``s_axil_arvalid``       Metal2  1067.52             input      axi_clk
+``s_axil_awaddr[0:7]``   Metal2  1069.92 to 1085.28  input      axi_clk
+``s_axil_awready``       Metal2  1087.20             output     axi_clk
+``s_axil_awvalid``       Metal2  1089.60             input      axi_clk
+``s_axil_bready``        Metal2  1092.00             input      axi_clk
+``s_axil_bresp[0:1]``    Metal2  1093.92 to 1096.32  output     none
+``s_axil_bvalid``        Metal2  1098.24             output     axi_clk
+``s_axil_rdata[0:31]``   Metal2  1100.64 to 1168.80  output     axi_clk
+``s_axil_rready``        Metal2  1171.20             input      axi_clk
+``s_axil_rresp[0:1]``    Metal2  1173.12 to 1175.52  output     none
+``s_axil_rvalid``        Metal2  1177.44             output     axi_clk
+``s_axil_wdata[0:19]``   Metal2  1179.84 to 1221.60  input      axi_clk
+``s_axil_wdata[20:31]``  Metal2  1224.00 to 1248.00  input      none
+``s_axil_wready``        Metal2  1250.40             output     axi_clk
+``s_axil_wstrb[0:2]``    Metal2  1252.32 to 1256.64  input      axi_clk
+``s_axil_wstrb[3]``      Metal2  1259.04             input      none
+``s_axil_wvalid``        Metal2  1261.44             input      axi_clk
+``m_axis_tdata[0:31]``   Metal2  1263.36 to 1331.52  output     core_clk
+``m_axis_tlast``         Metal2  1333.92             output     core_clk
+``m_axis_tready``        Metal2  1335.84             input      core_clk
+``m_axis_tuser[0:2]``    Metal2  1338.24 to 1342.56  output     core_clk
+``m_axis_tvalid``        Metal2  1344.96             output     core_clk
 =======================  ======  ==================  =========  ========
 
 The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
-the routed DEF and the slow timing model of the ``make signoff`` run on
-commit ``c3ea5a8``, and the routed DEF of the run on ``7cfbfb8`` gives
-the same table.
+the routed DEF and the slow timing model of the 2.0 closure run on commit
+``4221619``. No pin lies on the north or east edge or on an edge of the
+notch.
 
 Pins whose clock is "none" have no arc in the functional model. The scan
 pins are held or idle in ``func`` and are timed only in ``shift``, where
@@ -314,13 +327,23 @@ and ``s_axil_rresp`` are tied to OKAY. The resets have a setup (recovery)
 arc but no hold arc, because the block drops the hold check on its
 asynchronous resets (section Resets).
 
-The notch, from x = 1,354.6 um to the east edge and from y = 859.65 um to
-the north edge, belongs to the receive ADC. The block has no cell, wire,
-strap or pin in it on any layer. Inside the block, nothing stands within
-10 um of any edge of the die, the notch edges included, so the nearest
-metal of the block is 10 um from the ADC. That band is still obstructed in
-the abstract, so the chip must keep its own wires out of it. TopMetal2 is
-free for the chip over the whole L.
+The notch, from x = 1,281.8 um to the east edge and from y = 813.45 um to
+the north edge, belongs to the receive ADC. It keeps the specification's
+proportions, 35% of the width by 45% of the height, and measures
+690.2 x 665.55 um. The receive ADC must fit in this notch. Nothing in the
+block was enlarged for it, and the notch is smaller than the
+729.4 x 703.35 um of release 1.0 (outline 2,084 x 1,563 um), so an ADC
+laid out for that notch must be checked against this one.
+
+The block has no cell, wire, strap or pin in the notch on any layer.
+Inside the block, nothing stands within 10 um of the notch edges or the
+north edge, so the nearest metal of the block is 10 um from the ADC. The
+cells, macros and straps keep the same 10 um from the west, south and east
+edges. The pins and their wires cross that band, and one wire of
+``u_soft_ram.rdata[23]`` comes within 9.1 um of the east edge, at y = 79
+to 138 um. The band is obstructed in the abstract, so the chip must keep
+its own wires out of it, and the ADC must not reach into it either.
+TopMetal2 is free for the chip over the whole L.
 
 Views
 -----

@@ -1,5 +1,53 @@
-Release 1.0 of ``saic_eq``
-==========================
+Releases of ``saic_eq``
+=======================
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilds the Viterbi detector near its planned size and fixes
+a smaller outline, with the block's ports and results bit-exact with
+release 1.0 and no target relaxed (specification, sections Viterbi
+detector and Floorplan). It is the design of the commit that the tag
+``v2.0`` names.
+
+Contents
+~~~~~~~~
+
+* RTL frozen at ``3cec848``: the detector with one butterfly a cycle, a
+  two-cycle add-compare-select loop on 26-bit modular metrics and its
+  registers behind 30 clock gates; data registers without a reset in the
+  sample input, correlator, control and soft output, behind 6 more gates.
+* The outline fixed at that freeze: 1,972 x 1,479 um, notch 690.2 x
+  665.55 um, held by goals in ``signoff/saic_eq.toml``.
+* Synthesis at the highest effort, with fan-out trees built as the layout
+  keeps them (``tools/README.rst``).
+* The detector's unit bench rewritten for its schedule; the testbench,
+  its SRAM models and the model's vectors as locked for this release.
+* Hand-off views as in 1.0, built by ``make views`` (integration notes,
+  section Views), and the integration notes for the 2.0 outline, notch,
+  pins, grid and power.
+
+What was run
+~~~~~~~~~~~~
+
+The closure run, ``make signoff SIGNOFF_FLAGS=--record`` on ``4221619``
+from an empty build folder, gave ``SIGNOFF PASS`` with 29 checks passed,
+the kit's extra DRC rules included, and passed every own check (records
+Sign-off: closure run of release 2.0, and Release 2.0 against release
+1.0).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for 1.0: metal density, dynamic IR drop, glitch power, timing-annotated
+netlist simulation and the return from test to function were not run,
+the SRAM macros are black boxes to DRC and LVS, and the chip-level use of
+the views was not tried beyond the abstract's own check. The detector's
+compare was not driven to its bound of 2^24 + 3 x 13.5 x 2^18; the unit
+bench reaches 60% of 2^25.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the SAIC burst equalizer to chip
 integration. It is the design of commit ``8bf37fe``, built and signed off
@@ -8,7 +56,7 @@ gave ``SIGNOFF PASS`` with the sign-off command's release bars and passed
 every own check (record Sign-off: release 1.0, in ``runs/``).
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the block (``rtl/``), frozen at ``10208e9`` and changed after
   that only for the clock gates behind the ``clock_gate`` wrapper
@@ -27,7 +75,7 @@ Contents
   records (``doc/``, ``runs/``).
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release run rebuilt synthesis, layout, GDS and views from the
 committed files and ran every check of the sign-off command in both modes
@@ -43,7 +91,7 @@ case that must fail. CI (``make ci`` through ``.ci/run``, from a fresh
 clone with an empty home folder) passed 9 of 9 steps on ``8bf37fe``.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 Metal density, dynamic IR drop, glitch power, timing-annotated netlist
 simulation and any simulation of the return from test to function were

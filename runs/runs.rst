@@ -35,10 +35,19 @@ closure, make signoff on 7cfbfb8          route       +0.458     0         +0.06
 closure, make signoff on 7cfbfb8          ECO         +0.459     0         +0.076/+0.165   0         n/a    1,113,815   67,843
 closure, make signoff on 7cfbfb8          sign-off    +0.425     0         +0.092/+0.200   0         0      1,113,815   67,843
 release 1.0, make signoff on 8bf37fe      sign-off    +0.425     0         +0.092/+0.200   0         0      1,113,815   67,843
+2.0 provisional outline, RTL 3cec848      placement   +0.568     0         +0.100/+0.152   n/a       n/a    936,570     52,338
+2.0 closure, make signoff on 4221619      placement   +0.589     0         +0.100/+0.128   n/a       n/a    936,425     52,343
+2.0 closure, make signoff on 4221619      CTS         +0.491     0         +0.100/+0.154   n/a       n/a    965,313     54,310
+2.0 closure, make signoff on 4221619      global rt   +0.445     0         +0.100/+0.272   0         n/a    966,079     54,389
+2.0 closure, make signoff on 4221619      route       +0.331     0         +0.066/+0.195   0         n/a    966,079     54,389
+2.0 closure, make signoff on 4221619      ECO         +0.331     0         +0.099/+0.307   0         n/a    973,279     55,349
+2.0 closure, make signoff on 4221619      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
-extraction after routing. Sign-off rows, and the route and ECO row of commit
+extraction after routing. In the 2.0 rows, global routing left 3 gcell
+edges over the adjusted capacity, each with free tracks, which counts as no
+overflow. Sign-off rows, and the route and ECO row of commit
 ``0216b31``, are the sign-off command's, with its own extraction. DRC
 counts the KLayout deck's markers. Each run that decided something has a
 record:
@@ -58,6 +67,10 @@ Clock gates behind the wrapper           trial on 169ac35 and closure on 7cfbfb8
 Decap before detailed routing            layout of c3ea5a8, routed again with decap
 Sign-off: closure run                    make signoff on 7cfbfb8
 Sign-off: release 1.0                    make signoff --release on 8bf37fe
+Detector area recovery: cells before     synthesis of the 1.0 and 2.0 RTL by unit
+and after
+Sign-off: closure run of release 2.0     make signoff on 4221619
+Release 2.0 against release 1.0          closure runs on 7cfbfb8 and 4221619
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
