@@ -7,8 +7,11 @@ Release 2.0
 Release 2.0 rebuilds the Viterbi detector near its planned size and fixes
 a smaller outline, with the block's ports and results bit-exact with
 release 1.0 and no target relaxed (specification, sections Viterbi
-detector and Floorplan). It is the design of the commit that the tag
-``v2.0`` names.
+detector and Floorplan). It is the design of commit ``76c5ae0`` (tag
+``v2.0``), built and signed off from a clean checkout by ``make signoff
+SIGNOFF_FLAGS=--release``, which gave ``SIGNOFF PASS`` with the sign-off
+command's release bars and passed every own check (record Sign-off:
+release 2.0, in ``runs/``).
 
 Contents
 ~~~~~~~~
@@ -30,11 +33,14 @@ Contents
 What was run
 ~~~~~~~~~~~~
 
-The closure run, ``make signoff SIGNOFF_FLAGS=--record`` on ``4221619``
-from an empty build folder, gave ``SIGNOFF PASS`` with 29 checks passed,
-the kit's extra DRC rules included, and passed every own check (records
-Sign-off: closure run of release 2.0, and Release 2.0 against release
-1.0).
+The release run rebuilt synthesis, layout, GDS and views from the
+committed files, ran every check of the sign-off command in both modes at
+the slow, typical and fast corners with its release bars, compared the
+main figures with ``runs/signoff.csv``, and ran the own checks, each with
+a bad case that must fail. Its DRC used the kit's main rules. The closure
+run on ``4221619``, whose layout is the same, ran the extra rules as well
+and found no marker (records Sign-off: closure run of release 2.0, and
+Release 2.0 against release 1.0).
 
 What was not run
 ~~~~~~~~~~~~~~~~

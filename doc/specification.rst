@@ -906,6 +906,9 @@ the row of four TopVia1 cuts spans the 4 um strap at the TopVia1 pitch.
 Every array holds at least twice the cuts it needs. One stack could carry
 4.0 mA, which is more than a whole TopMetal1 strap draws at 1.32 V
 (51.6 mA / 27 = 1.9 mA), so the grid needs no change for its vias.
+Release 2.0 draws less: 38.84 mW at the workload, 35.6 mA per rail at
+1.32 V over 210 feed points on ``VDD`` and 198 on ``VSS`` (closure run on
+``4221619``), or at most 0.18 mA a point, so the sizing above holds.
 
 The grid check of the same run (``make current-density``), which reads the
 currents of the sign-off's IR analysis, agrees. Its worst stack carries

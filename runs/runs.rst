@@ -42,6 +42,7 @@ release 1.0, make signoff on 8bf37fe      sign-off    +0.425     0         +0.09
 2.0 closure, make signoff on 4221619      route       +0.331     0         +0.066/+0.195   0         n/a    966,079     54,389
 2.0 closure, make signoff on 4221619      ECO         +0.331     0         +0.099/+0.307   0         n/a    973,279     55,349
 2.0 closure, make signoff on 4221619      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
+release 2.0, make signoff on 76c5ae0      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -71,6 +72,7 @@ Detector area recovery: cells before     synthesis of the 1.0 and 2.0 RTL by uni
 and after
 Sign-off: closure run of release 2.0     make signoff on 4221619
 Release 2.0 against release 1.0          closure runs on 7cfbfb8 and 4221619
+Sign-off: release 2.0                    make signoff --release on 76c5ae0
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
