@@ -30,3 +30,10 @@ DRC ran the kit's main rules only (590 rules), as the command does at a
 release of this size; the closure run had run the extra rules (862 rules
 in all) on the same layout, with no marker. Not checked: metal density,
 and the inside of the SRAM macros.
+
+CI on ``aba0d2c``, the commit that records this run (``.ci/run`` in a
+fresh clone, empty home folder), passed 9 of 9 steps in 836 s, against
+about 560 s for 1.0: the two syntheses of the flow and of the equivalence
+hints now take about four minutes each. An earlier CI run on ``74792f8``
+had failed the model step, because the cases' README had been edited by
+hand instead of through its generator (fixed in ``ceb0f1c``).
