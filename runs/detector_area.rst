@@ -36,7 +36,7 @@ of 46,000 on ``synth_cells``. The detector has 1,920 flops against 2,338,
 and 1,740 of them sit behind 30 clock gates.
 
 The detector stays 1,357 cells above its plan of 10,000. By the synthesis
-estimate (``report_estimate``, operators built whole) the two 16 x 16
+estimate of its largest operators the two 16 x 16
 multipliers take 8,508 um2 each and the four branch-metric sums of a
 butterfly, each ``E2`` plus three signed terms and the rounding half,
 about 3,000 um2 each, against about 91,000 um2 of logic in the detector.
@@ -82,17 +82,18 @@ within 0.15 ns across them:
 synthesis                                      cells
 =============================================  ==========
 default effort                                 48,222
-``-effort high``                               46,389
-high, buffer trees as kept (``hand_over`` 0)   46,012
-max, buffer trees as kept                      45,728
+high effort                                    46,389
+high, buffer trees built as kept               46,012
+highest, buffer trees built as kept            45,728
 =============================================  ==========
 
 The layout removes no buffers that synthesis builds, so fan-out trees are
 built as kept (at the default, 1,496 plain buffers were left for a
-placement step that this flow does not run). A small change of the RTL
-text moved the count by up to 2% at the default effort and by about 1% at
-the higher ones, so the margin of about 280 cells to the goal is thin. Every
-synthesis now takes about four minutes.
+placement step that this flow does not run). ``tools/README.rst`` gives the
+settings. A small change of the RTL text moved the count by up to 2% at the
+default effort and by about 1% at the higher ones, so the margin of about
+280 cells to the goal is thin. Every synthesis now takes about four
+minutes.
 
 Not done: the detector was not taken below 10,000 cells, and the
 other units were not reworked beyond the reset rule, since no function
