@@ -71,8 +71,13 @@ built, mean gap between the trees) were not affected: gap +0.002 ns slow
 and +0.027 ns fast.
 
 The soft store's clock pin is reached 1.1 ns (slow) ahead of the mean of
-the registers, against 0.02 to 0.07 ns for the other SRAMs. The sign-off's
-timing passes with it; its cause in the tree was not looked into.
+the registers, against 0.02 to 0.07 ns for the other SRAMs. In the 1.0
+layout (rebuilt from ``f59f429`` and read by the same clock report with its
+own sign-off parasitics) it was 0.044 ns ahead. The tree builder hangs the
+2.0 soft store alone on a leaf inverter behind the tree's second level
+(``clkbuf_leaf_0_core_clk``), three inverters below the root, where the
+registers sit deeper. The sign-off's timing passes with it at every corner,
+and the tree was not changed for release 2.0.
 
 Survivors
 ---------
