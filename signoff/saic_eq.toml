@@ -15,18 +15,6 @@ related_clocks = [["axi_clk", "core_clk"]]
 figure = "synth_cells"
 max = 46000
 
-# Release 2.0 outline, fixed at the RTL freeze (specification, section
-# Floorplan), until the locked limits carry it
-[[goal]]
-figure = "die_width_um"
-min = 1972.0
-max = 1972.0
-
-[[goal]]
-figure = "die_height_um"
-min = 1479.0
-max = 1479.0
-
 [files]
 synth = "build/synth/saic_eq.v"
 def = "build/flow/final.def"
