@@ -4,8 +4,9 @@ Design review
 The plan went through two reviews before design work, each working concrete
 cases through it. Every finding below held for the plan as it stood and was
 fixed in the specification. Findings with an L came from a review of the
-first complete layout, after RTL freeze, and findings with a D from the
-review of the release 2.0 change to the detector and the outline. The last
+first complete layout, after RTL freeze, findings with a D from the review
+of the release 2.0 change to the detector and the outline, and findings with
+an E from the review of the release 2.1 change to the drop count. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -118,9 +119,37 @@ yet on the integrated design, the README's list of open items says so.
      - held modulo ``2^27``, exact metrics of 134,217,700 and 134,217,760 are stored as themselves and as 32, so the rule of a common value subtracted from all eight is broken by design
      - the specification states the modular rule (metrics modulo ``2^w``, compared by the sign of their modular difference) and derives w = 26 from the worst difference of about 27.4 x 10^6
      - specification, section Viterbi detector; detector unit bench case at the start metric ``2^24`` with the largest branch-metric spread
+   * - E1
+     - medium
+     - a raw core reset shorter than a core period gives a synchronized reset from core edge 5 to edge 7, with ``axi_clk`` on even edges and the drop count or done toggle at 1: edge 6 sees the reset, holds off the event and loads its copy with 1 while the count clears; at edge 8 the reset is gone and 0 - 1 counts as 3 drops, or as one done, and sets ``IRQ_STATUS`` (2.0 has it too)
+     - a core-side mask, the synchronized reset delayed by two core cycles, holds off the difference on every ``axi_clk`` edge from the first that can see a cleared count to the first at which both samples are cleared; the specification derives it for both phases and for resets of two, three and many cycles
+     - testbench run ``drops`` of the 2.1 patch, with core resets shorter than one cycle, of one, two and many cycles at both phases and the count and done toggle at 1; it fails on 2.0
+   * - E2
+     - low
+     - a one-transfer burst ends at edge 10, an ``axi_clk`` edge, so the count steps there; the reset rises at edge 11 and masks edge 12, where the copy loads the stepped count, and the drop is never added, while the same burst one edge later is counted
+     - the mask starts late enough that the first ``axi_clk`` edge after the reset rises still adds what the count held; and since a drop taken at the very edge at which the reset rises is cleared one edge later, before an ``axi_clk`` edge of one phase can sample it, the count and the done toggle hold in the first reset cycle and clear from the second
+     - testbench run ``drops`` with a drop in the cycle before each core reset and in the cycle of the reset's assertion, at both phases
+   * - E3
+     - medium
+     - copying the new netlist's cone of every ``drop_count`` bit brings in a 16-bit adder, reset gates, the difference, the mask and their repair cells, about 90 cells, more if the increment became a path from ``core_clk`` with half the time; a 100-cell target leaves no room
+     - the count is sampled on ``axi_clk`` before the difference is taken, so the counter stays a path inside ``axi_clk``; the target is at most 150 cells added, repair cells included, and no start cell moved; the patch changes bits 0 and 1 and the carry into bit 2 by hand and keeps the 2.0 adder above them
+     - sign-off ``frozen`` figures and the goals of the ECO's configuration; sign-off ``equiv`` against the patched RTL's netlist
+   * - E4
+     - low
+     - a patched copy of the locked testbench judges 2.1, so a patch that also changed an existing check could pass a broken design
+     - the testbench patch only adds a run and its tasks; every run of the locked testbench still runs on 2.1 and must pass, and the project's own ``tb/`` stays the locked file
+     - sign-off ``bench`` of the ECO's configuration on the patched copy; sign-off ``lock`` on the project's testbench
 
 R10 differs from the plan, which asked for two or three boundary
 multipliers. With the stage plan of the specification, three multipliers
 forbid start distances of 2, 4, 6 and 10 cycles, and no modulo schedule
 exists for T = 1 (period 32). Four multipliers forbid only 4 and 10, and the
 schedule fits at all three sizes.
+
+E2 as first planned moved the mask one core cycle later and left the count
+to clear in the first reset cycle. Working the cases cycle by cycle for the
+specification showed that a drop taken at the edge at which the
+synchronized reset rises is then cleared before any ``axi_clk`` edge of one
+phase samples it. The hold cycle of the count and the done toggle closes
+that case, and the mask then needs a delay of two core cycles and no
+stretch (specification, section Events between the clocks).

@@ -616,10 +616,8 @@ asserted, and a reset pulse must last at least four cycles of its domain's
 clock. What a reset of each domain alone does is specified in the document
 ``saic_eq`` interface, section Resets.
 
-Events never cross as one-cycle pulses. A core event (burst done, burst
-dropped) flips a toggle flop, and the AXI side compares the toggle with its
-own last-seen copy. While either domain is in reset, the copy loads the
-toggle, so no event appears after a reset of either domain alone.
+Events never cross as one-cycle pulses. How the two core events reach the
+register side is specified in section Events between the clocks.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1 by
 case analysis, since it is static through a test, both clock ports carry
@@ -631,6 +629,117 @@ gates' test pins is then timed for setup and hold, and the functional paths
 are timed at the 40 ns tester clock, which covers the capture edge after
 the last shift. While ``scan_en`` is 1 it opens every clock gate. In
 ``func`` both test inputs are 0.
+
+Events between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two core events are counted on the register side: a burst dropped by
+``sample_in`` at its ``tlast``, and a burst done by ``eq_control`` when its
+processing ends. Release 2.1 carries them as follows; where 2.0 differs is
+stated at the end of this section.
+
+Rule. Every dropped burst and every done burst is counted once in
+``COUNT`` and sets its ``IRQ_STATUS`` bit, whatever ``axi_clk`` phase it
+falls on and however closely the events follow one another, also at one
+event in every core cycle. An event whose ``tlast`` (drop) or end of
+processing (done) is taken on or before the core edge at which the
+synchronized core reset rises is counted; none is counted twice; and no
+event appears after a reset of either domain alone. Events taken while
+the AXI domain is in reset are not counted, since ``COUNT`` counts from the
+last AXI reset (document ``saic_eq`` interface, section Resets). The rule
+holds for a raw core reset pulse of any length, shorter than one core
+cycle included.
+
+Core side. ``sample_in`` keeps ``drop_mod4``, a count modulo 4 of dropped
+bursts that steps once per dropped burst on ``core_clk``. ``eq_control``
+keeps ``done_toggle``, which flips once per burst done; a toggle is the
+same count at one bit, and bursts end thousands of cycles apart. The top
+level delays the synchronized core reset by one cycle into
+``core_reset_late`` and by two into ``core_event_mask``, both active high.
+In the first cycle of a core reset the count and the toggle hold; from the
+second cycle on they clear. Their last value before the clear therefore
+stands for two core cycles.
+
+Register side. On every ``axi_clk`` edge, resets of either domain
+included, ``axil_regs`` loads ``drop_sample`` from ``drop_mod4``,
+``drop_prev`` from ``drop_sample``, ``done_seen`` from ``done_toggle``, and
+``drop_hold`` from ``core_event_mask`` or its own reset. ``drop_steps`` is
+``drop_sample - drop_prev`` modulo 4, or 0 while ``drop_hold`` is set, and
+is added to the 16-bit ``drop_count``; ``IRQ_STATUS.drop`` is set when it
+is not 0. The difference is taken between two ``axi_clk`` registers, so
+the counter's adder is a path inside ``axi_clk``, as in 2.0; only the
+2-bit sample is a path from ``core_clk``, a timed single-cycle path
+between the related clocks that needs no exception. A done event is
+``done_toggle != done_seen`` while neither ``core_event_mask`` nor the AXI
+reset is set, as in 2.0 but with the mask in place of the core reset. One
+``axi_clk`` period holds two core edges, so ``drop_mod4`` steps at most
+twice between two samples and the difference is 0, 1 or 2 and never
+ambiguous modulo 4. A drop reaches ``COUNT`` and ``IRQ_STATUS`` on the
+second ``axi_clk`` edge after the core edge at which ``drop_mod4`` stepped,
+or on the third.
+
+Derivation of the mask. Number the core edges so that the synchronized
+reset ``R`` is 1 after edges ``r`` to ``r + L - 1`` and 0 after
+``r + L``. A raw pulse that spans ``k`` rising edges gives ``L = k + 2``,
+so ``L`` is at least 2 (a raw pulse shorter than one cycle between two
+edges). The count ``C`` then reads:
+
+==================  ====  ===========  ===============  =====================================
+after core edge     R     late (R-1)   mask (R-2)       count ``C`` (toggle alike)
+==================  ====  ===========  ===============  =====================================
+``r - 1``           0     0            0                may step
+``r``               1     0            0                may step: the last event counted
+``r + 1``           1     1            0                holds: ``C(r + 1) = C(r) = V``
+``r + 2``           1*    1            1                0 (cleared)
+``r + L``           0     1            1                0 (cleared, last)
+``r + L + 1``       0     0            1                0: ``sample_in`` discards, no drop
+``r + L + 2``       0     0            0                may step again
+==================  ====  ===========  ===============  =====================================
+
+\* 0 when ``L = 2``. An ``axi_clk`` edge ``n`` reads the core flops as they
+were after edge ``n - 1``: it samples ``C(n - 1)`` and ``mask(n - 1)``, and
+the pair it judges is ``C(n - 3)`` to ``C(n - 1)``, the steps at edges
+``n - 2`` and ``n - 1``. The two phases:
+
+=========================  ====================================  ====================================
+``axi_clk`` edge           phase 0: edges ``r``, ``r + 2``, ...  phase 1: edges ``r + 1``, ``r + 3``, ...
+=========================  ====================================  ====================================
+first after the rise       ``r + 2`` samples ``V``, mask 0:      ``r + 1`` samples ``V``, mask 0:
+                           the step at ``r`` is counted          the step at ``r`` is counted
+second                     ``r + 4`` samples 0, mask 1:          ``r + 3`` samples 0, mask 1:
+                           ``V`` to 0 held off                   ``V`` to 0 held off
+during the reset           0 to 0, mask 1                        0 to 0, mask 1
+first unmasked             sample after ``r + L + 1`` or later:  the same
+                           both ends are 0 or later steps
+=========================  ====================================  ====================================
+
+For ``L = 2`` the mask is 1 after edges ``r + 2`` and ``r + 3``, so each
+phase has exactly one masked edge, the one that sees the clear. For
+``L = 3`` the mask adds one edge, which judges 0 to 0, and for a long reset
+every edge from the first clear to two edges after the release is masked,
+judging 0 to 0. A masked edge never holds a real step: the last step before
+the reset is at ``r`` and is sampled unmasked at either phase, and the
+first step after it is at ``r + L + 2``, since ``sample_in`` discards up to
+the next ``tlast`` and a burst cannot end so soon after a core reset. The
+mask ends at ``r + L + 1``, so the first pair that can hold such a step is
+unmasked. An AXI reset alone clears ``drop_count`` and sets ``drop_hold``,
+so the first edge after it adds nothing and the next adds the steps from
+the edge at which the AXI reset was released, as 2.0 counted them.
+
+Where 2.0 differs. Release 2.0 carried drops as a toggle too. Since the
+register side samples on every other core edge, the top level paced the
+toggle to one flip in two core cycles and kept closer drops in an 8-bit
+backlog, which saturates after about 510 cycles of one drop a cycle; from
+then on every second drop was lost. Its mask was the synchronized core
+reset itself, and the toggles cleared in the first reset cycle. A reset of
+two cycles that starts on a core edge between two ``axi_clk`` edges was
+then seen by one ``axi_clk`` edge only, the one at which the toggle
+cleared, so the copy kept the old value and the next edge counted a false
+drop or done. An event taken at the edge at which the reset rose was lost
+at one phase, since the toggle cleared before any ``axi_clk`` edge sampled
+it, and an event one edge earlier was lost when the mask covered the edge
+that sampled it. In 2.0 a drop reached ``COUNT`` one ``axi_clk`` edge
+earlier than in 2.1.
 
 Clock gates
 ~~~~~~~~~~~
