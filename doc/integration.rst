@@ -9,9 +9,18 @@ outline is an L in a bounding box of 1,972 x 1,479 um (2,916,588 um2),
 whose north-east notch belongs to the transceiver's receive ADC (section
 Pins).
 
-The figures below come from the 2.0 closure run, ``make signoff
+These notes describe release 2.1. It is the routed 2.0 layout with a
+functional ECO that changes only how the burst-dropped and burst-done
+events reach the register side (specification, section Events between the
+clocks). Ports, registers, pins, outline and the ports of the timing views
+are those of 2.0. The scan chains changed length (section Scan).
+
+The timing, power and IR figures of 2.1 will be given from the 2.1
+sign-off run (``make signoff``, sign-off folder
+``build/signoff/saic_eq_eco``). Until then, the sections that give such
+figures hold those of the 2.0 closure run, ``make signoff
 SIGNOFF_FLAGS=--record`` on commit ``4221619`` (sign-off folder
-``build/signoff/saic_eq``), unless a figure names another source.
+``build/signoff/saic_eq``), and say so.
 
 Clocks
 ------
@@ -42,8 +51,9 @@ core_clk   1.472 ns             0.949 ns               0.655 ns
 axi_clk    1.469 ns             0.924 ns               0.628 ns
 =========  ===================  =====================  ===================
 
-The slow and fast figures are the tree means of the clock report of the
-routed layout (``build/flow/reports/clock_trees.rpt``), and the typical
+These are the 2.0 figures. The slow and fast ones are the tree means of
+the clock report of the routed 2.0 layout
+(``build/flow/reports/clock_trees.rpt``), and the typical
 ones come from the sign-off's timing. Inside the block the skew between
 registers is 0.179 ns. The port registers lie within 0.085 ns of the mean
 in function, and within 0.091 ns in shift, where ``scan_en`` makes every
@@ -71,15 +81,20 @@ taking the same reset. Because the front end is not reset with the block,
 the block then discards sample transfers up to and including the next
 ``tlast``, so the burst in progress at the reset is lost and the next one is
 taken normally. The registers ``CONFIG``, ``IRQ_STATUS`` and ``COUNT`` keep
-their values, and no event is counted for the reset.
+their values. In release 2.1 every drop and done taken up to the core edge
+at which the reset takes effect is counted once, and the reset adds no
+event, for a ``core_rst_n`` pulse of any length (interface, section
+Resets). Release 2.0 could count a false event after a short core reset
+and lose one taken as the reset took effect.
 
 An AXI reset alone returns the registers to their reset values and lowers
 ``irq``. An AXI4-Lite transaction in flight is lost without a response, so
 the AXI master must be reset with ``axi_rst_n`` or drop its outstanding
 requests. The core runs on: bursts in flight keep the configuration that
 they took at their ``tlast``, and a burst whose ``tlast`` arrives during the
-AXI reset takes the reset values of ``CONFIG``. Events during the AXI reset
-are not counted.
+AXI reset takes the reset values of ``CONFIG``. As in 2.0, ``COUNT``
+counts from the last AXI reset, and events during the AXI reset are not
+counted.
 
 After either reset the ports show through their handshakes when the domain
 is out of reset, so the chip needs no count of clock edges. A burst or a
@@ -87,8 +102,11 @@ register access may be offered in the first cycle after the reset pin
 rises, and it is taken once the synchronized reset has released, which is
 three rising edges of the domain's clock after the pin rises. The
 testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
-first cycle after each reset, in mid-traffic, and passed with the other
-runs of the sign-off's testbench check (10 of 10).
+first cycle after each reset, in mid-traffic, and in the 2.0 closure run
+they passed with the other runs of the sign-off's testbench check (10 of
+10). Release 2.1 adds the run ``drops``, with one dropped burst in every
+core cycle and core reset pulses from under one cycle to 20 cycles at both
+``axi_clk`` phases. Its result will be given from the 2.1 sign-off run.
 
 Timing budgets at the pins
 --------------------------
@@ -115,9 +133,9 @@ The chip must not change an input before its clock edge at that arrival,
 and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
-(section Views). Every port path met its budget at every corner and in
-both modes. The outputs have at least +1.412 ns of setup slack
-(``s_axis_tready``, slow corner) and +0.162 ns of hold slack
+(section Views). In the 2.0 closure run every port path met its budget
+at every corner and in both modes. The outputs had at least +1.412 ns of
+setup slack (``s_axis_tready``, slow corner) and +0.162 ns of hold slack
 (``s_axil_rdata[15]``, fast corner). In function ``test_mode``,
 ``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
 pins have none either (section Resets).
@@ -130,7 +148,8 @@ and running north to south, one of each net every 75.6 um. In block
 coordinates the ``VDD`` straps stand at x = 67.88 + 75.6 k um and the
 ``VSS`` straps at x = 30.08 + 75.6 k um, 26 of each. The straps west of
 x = 1,272 um run from y = 11 um to y = 1,467 um (16 of ``VDD`` and 17 of
-``VSS``), and the others end at y = 802 um, below the notch.
+``VSS``), and the others end at y = 802 um, below the notch. The
+figures given below are those of release 2.0.
 
 The chip feeds the block from its TopMetal2 straps, which must run east to
 west across the TopMetal1 straps at a pitch of 150 um or less for each
@@ -170,17 +189,26 @@ Scan
 The block has full scan with eight chains, each from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock:
 
-=========  ==========  ======================================
-chains     clock       flops
-=========  ==========  ======================================
-0 to 6     core_clk    1,176 each
-7          axi_clk     98
-=========  ==========  ======================================
+=========  ==========  ============  ============
+chains     clock       flops, 2.1    flops, 2.0
+=========  ==========  ============  ============
+0 to 3     core_clk    1,176 each    1,176 each
+4          core_clk    1,178         1,176
+5          core_clk    1,166         1,176
+6          core_clk    1,176         1,176
+7          axi_clk     102           98
+all                    8,326         8,330
+=========  ==========  ============  ============
 
-That makes 8,330 flops, every register of the block. The order of each
-chain is traced from the routed netlist by ``make scan-sim`` into
+Every register of the block is on a chain. The 2.1 ECO took the eleven
+flops of the 2.0 drop pacing out of their chains and stitched each new flop
+into a chain of its own clock next to its placed neighbours, so patterns
+made for 2.0 do not fit 2.1. The order of each chain is traced from the
+routed netlist by ``make scan-sim`` into
 ``build/sims/scan-sim/chains.txt``, and a pattern of 512 bits shifted
-through every chain of that netlist passed.
+through every chain of the 2.0 netlist passed. For 2.1 the same check runs
+on the ECO's netlist (``make eco-scan-sim``) in the 2.1 sign-off run, and
+its result will be given from that run.
 
 ``test_mode`` is held at 1 for the whole test. It passes the reset pins
 straight to the functional resets, around the synchronizers, and enables
@@ -227,18 +255,20 @@ Known weaknesses
 * The block is tuned for samples whose RMS level is about half of full
   scale. At a quarter of full scale and with a strong co-channel
   interferer, some filter taps saturate in the training pass.
-* A stream of dropped single-transfer bursts that lasts over about 500
-  cycles can overflow the 255-deep drop backlog, so ``COUNT`` loses drops.
+* Release 2.0 only: a stream of dropped single-transfer bursts that lasts
+  over about 510 cycles overflows the 255-deep drop backlog, and ``COUNT``
+  then misses every second drop. Release 2.1 has no backlog and counts
+  every drop.
 * The netlist simulations run without cell delays, so hold in the scan
   chains rests on static timing alone.
 
 What is not signed off
 ----------------------
 
-The block is signed off: the sign-off command's verdict for the 2.0
+Release 2.0 is signed off: the sign-off command's verdict for the 2.0
 closure run on ``4221619`` is ``SIGNOFF PASS``, with 29 checks passed and
-none open.
-These points stand outside what it judges:
+none open. The verdict for 2.1 will be given from the 2.1 sign-off run.
+These points stand outside what the command judges:
 
 * Metal density was not checked, and the block has no fill of its own. It
   is left to the chip's fill.
@@ -316,8 +346,8 @@ pin                      layer   position (um)       direction  clock
 
 The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
 the routed DEF and the slow timing model of the 2.0 closure run on commit
-``4221619``. No pin lies on the north or east edge or on an edge of the
-notch.
+``4221619``. Release 2.1 keeps every pin, its layer and its position. No
+pin lies on the north or east edge or on an edge of the notch.
 
 Pins whose clock is "none" have no arc in the functional model. The scan
 pins are held or idle in ``func`` and are timed only in ``shift``, where
@@ -371,6 +401,11 @@ file                        contents                   mode    corner           
                             test cases and their
                             format
 ==========================  =========================  ======  ======================  =====================
+
+``make views`` makes them from the 2.0 layout. The 2.1 views are written
+by ``make eco-views`` into ``build/eco/views/`` from the ECO's layout and
+the extraction of the 2.1 sign-off run, and ``make eco-check-lef`` checks
+their abstract. Their timing models have the ports of 2.0.
 
 ``make views`` copies the GDS and the parasitics, and writes the rest.
 The abstract gives the L as a polygon on the OVERLAP layer, so a placer

@@ -6,6 +6,12 @@ This document specifies what is seen at the ports and registers of
 processing itself are in the document SAIC burst equalizer ``saic_eq``:
 specification.
 
+The document describes release 2.1. It has the ports, registers and
+addresses of release 2.0 and changes only how the burst-dropped and
+burst-done events reach ``COUNT`` and ``IRQ_STATUS`` (specification,
+section Events between the clocks). Where 2.0 behaves differently, the
+section concerned says so.
+
 Ports
 -----
 
@@ -116,7 +122,17 @@ while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Both reset to 0.
 
 ``COUNT`` counts burst-done and burst-dropped events since the last AXI
 reset, wrapping at 65,536. Each event counts exactly once, whichever
-``axi_clk`` phase it falls on.
+``axi_clk`` phase it falls on and however closely the events follow one
+another, also with one burst dropped in every core cycle for any length of
+time. A burst is dropped at the core edge at which its ``tlast`` transfer
+is taken, and the drop reaches ``drop_count`` and ``IRQ_STATUS.drop`` on
+the second or third ``axi_clk`` edge after that core edge.
+
+Release 2.0 set ``IRQ_STATUS.drop`` and counted a drop one ``axi_clk`` edge
+earlier. It passed drops to the register side at most one in two core
+cycles and kept the others in an 8-bit backlog. With one burst dropped in
+every core cycle the backlog saturated after about 510 cycles, and from then
+on ``drop_count`` missed every second drop.
 
 ``RESULT`` holds the figures of the last burst whose processing ended. It
 resets to 0 with the core.
@@ -147,6 +163,9 @@ Resets
 Both resets may be asserted at any time. Each is taken into its domain on
 clock edges (specification, section Clocks, resets and modes), so the clocks must
 run during reset and a pulse must last at least four cycles of its clock.
+The event counting of release 2.1 is exact for a core reset pulse of any
+length, also one shorter than a core cycle, and that of release 2.0 was
+not (see below).
 Within three clock edges of a reset's assertion every port of that domain
 is idle: ``s_axis_tready``, ``m_axis_tvalid``, the AXI4-Lite ready and
 valid outputs and ``irq`` are 0. No port accepts a transfer while the logic
@@ -159,15 +178,27 @@ per-burst results are lost. A soft packet in flight ends without
 sample stream then discards every transfer up to and including the next
 ``tlast`` and counts nothing for it. The next burst is taken normally.
 While the core is in reset, ``RESULT`` and ``STATUS`` read as their reset
-values and no event is counted. ``CONFIG``, ``IRQ_STATUS`` and ``COUNT``
+values and no new event arises. ``CONFIG``, ``IRQ_STATUS`` and ``COUNT``
 keep their values.
+
+The synchronized core reset is asserted at the first rising ``core_clk``
+edge after ``core_rst_n`` falls. Every drop whose ``tlast`` and every done
+whose end of processing was taken on or before that edge is counted and
+sets its ``IRQ_STATUS`` bit, even if it reaches ``COUNT`` during the reset.
+No event is counted twice, and no event appears for the reset or for the
+burst discarded after it. Release 2.0 could count a false drop or done
+after a short core reset that started on a core edge between two
+``axi_clk`` edges. At one ``axi_clk`` phase it could also lose an event
+taken at the edge at which the reset was asserted, or one core edge before
+it.
 
 AXI reset alone. The registers return to their reset values, ``irq``
 falls, and an AXI transaction in flight is lost without a response. The
 core runs on: bursts in flight keep the configuration of their
 descriptors, and a burst whose ``tlast`` arrives during the AXI reset
-takes the reset values of ``CONFIG``. Events that occur while the AXI
-domain is in reset are not counted.
+takes the reset values of ``CONFIG``. As in release 2.0, ``COUNT`` counts
+from the last AXI reset, and events taken while the AXI domain is in reset
+are not counted.
 
 Memories
 --------

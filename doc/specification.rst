@@ -1084,5 +1084,9 @@ into the RTL with their test enables on ``scan_en`` (section Clock gates),
 so shift clocks every flop.
 ``scan_out`` is gated by ``test_mode``, so it is 0 in ``func``. The layout's
 repair builds a buffer tree on ``scan_en`` with at most 8 loads a buffer.
-In the routed block the chains hold 1,235 or 1,236 flops on ``core_clk``
-and 98 on ``axi_clk``, 8,745 in all.
+In the routed 2.0 block every chain on ``core_clk`` holds 1,176 flops and
+the chain on ``axi_clk`` 98, 8,330 in all. The 2.1 ECO takes eleven flops
+of the 2.0 drop pacing out of their chains and stitches each new flop into
+a chain of its own clock next to its placed neighbours, so chains 0 to 3
+and 6 keep 1,176 flops, chain 4 holds 1,178, chain 5 holds 1,166 and the
+chain on ``axi_clk`` 102, 8,326 in all.
