@@ -35,12 +35,32 @@ def random_triangle(rng, N, diagonal):
     return R
 
 
+def tie_triangle(rng, N, row):
+    """A triangle whose solution in the given row is an exact tie of the
+    final rounding by 2^14, so that round-half-to-even decides it."""
+    while True:
+        R = random_triangle(rng, N, lambda i: rng.randint(1, 32767))
+        for j in range(row + 1, N - 1):
+            R[row][j] = 0
+        rotation = saic_model.givens(R[row][row], 0)
+        shift = 16 - rotation["e"] // 2
+        for _ in range(2000):
+            last = rng.randint(-32768, 32767)
+            an = saic_model.sat16(saic_model.rne(last << 11, shift))
+            if (an * rotation["y1"]) % (1 << 14) == 1 << 13:
+                R[row][N - 1] = last
+                return R
+
+
 def cases(rng, N, count):
     yield [[0] * N for _ in range(N)]
     yield random_triangle(rng, N, lambda i: 32767)
     yield random_triangle(rng, N, lambda i: 1)
     yield random_triangle(rng, N, lambda i: 0 if i == N - 2 else 20000)
     yield random_triangle(rng, N, lambda i: 0 if i == 0 else rng.randint(1, 32767))
+    for row in range(N - 1):
+        yield tie_triangle(rng, N, row)
+        yield tie_triangle(rng, N, row)
     for _ in range(count):
         kind = rng.random()
         if kind < 0.4:
