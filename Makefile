@@ -67,7 +67,7 @@ OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad reset-x-sim rese
               clock-report clock-report-bad current-density current-density-bad check-lef check-lef-bad
 ECO_OWN_CHECKS := sram-models sram-models-bad eco-scan-sim eco-scan-sim-bad eco-reset-x-sim eco-reset-x-sim-bad \
               eco-reset-x-sim-rtl check-placed eco-check-final eco-clock-report clock-report-bad eco-current-density \
-              current-density-bad eco-check-lef check-lef-bad
+              eco-current-density-bad eco-check-lef check-lef-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))

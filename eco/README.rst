@@ -25,6 +25,30 @@ file                contents
 ``eco.mk``          the make targets
 ==================  =========================================================================
 
+The run ``drops``
+-----------------
+
+The testbench patch adds one run to the locked testbench, on the
+``workload`` case. It drops one single-transfer burst in every core cycle
+for 2,500 cycles, then bursts 1, 2 and 3 cycles apart from both
+``axi_clk`` phases. It resets the core alone with raw pulses shorter than a
+cycle and of 1, 2 and 20 cycles at both phases, with the last drop on the
+edge before the reset's first edge or on that edge, the drop count at 1 to
+3 modulo 4 and, in four cases, the done toggle at 1. It sweeps core reset
+pulses around the end of one burst's processing and resets the AXI side
+in a stream of drops. ``COUNT`` and ``IRQ_STATUS`` must match the events
+exactly, and the burst offered in the first cycle after each reset must
+count nothing and give no output.
+
+A drop may take three ``axi_clk`` edges to reach ``COUNT``, so the read in
+the first cycle after a core reset checks a range (never above the
+events, at most the last ten cycles' drops short of them), and a read 16
+cycles later is exact. Around each AXI reset's release the stream leaves
+out drops for eight cycles, so that the expected count is exact. The
+done-event sweep times its resets from the ``irq`` rise of the same burst
+run once before, and expects the count to switch from 0 to 1 exactly once
+as the reset moves later.
+
 How it is built
 ---------------
 

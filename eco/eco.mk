@@ -84,8 +84,8 @@ ECO_SIGNOFF_OUT := build/signoff/saic_eq_eco
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_CHECK_ARGS := FLOW_BUILD=$(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
-.PHONY: eco-picture eco-bench eco-views eco-check-final eco-scan-sim eco-scan-sim-bad eco-reset-x-sim
-.PHONY: eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-clock-report eco-current-density eco-check-lef
+.PHONY: eco-changed-paths eco-picture eco-bench eco-views eco-check-final eco-scan-sim eco-scan-sim-bad eco-reset-x-sim
+.PHONY: eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-clock-report eco-current-density eco-current-density-bad eco-check-lef
 
 # CI: the lock, the design and every testbench run on the patched copy
 eco-bench: $(ECO_SRC)/design.json
@@ -123,8 +123,20 @@ eco-clock-report: $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(ECO_FLOW)/final.odb \
 	    CLOCK_REPORT_FILE=$(ECO_FLOW)/reports/clock_trees.rpt SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
-eco-current-density: $(ECO_FLOW)/final.def
-	$(MAKE) --no-print-directory current-density $(ECO_CHECK_ARGS)
+# The bad currents are cut from the ECO run's files, so they are read
+# against the ECO'd layout too
+eco-current-density eco-current-density-bad: $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_CHECK_ARGS)
 
 eco-check-lef: $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory check-lef $(ECO_CHECK_ARGS) VIEWS_DIR=$(ECO_VIEWS)
+
+# Setup at the slow corner and hold at the fast one on the changed registers
+eco-changed-paths: $(ECO_FLOW)/final.def
+	@for corner in slow fast; do \
+	    spef=$(ECO_SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    test -f $$spef || { echo "no extraction $$spef"; exit 1; }; \
+	    $(call logged,$(ECO_FLOW)/logs/changed_$$corner.log,CHANGED_CORNER=$$corner CHANGED_ODB=$(ECO_FLOW)/final.odb \
+	        CHANGED_SPEF=$$spef $(call pnr_stage,eco/changed_paths.tcl)) || exit 1; \
+	    echo "$$corner:"; grep -E "^(max|min)_delay|\((MET|VIOLATED)\)$$" $(ECO_FLOW)/logs/changed_$$corner.log | head -n 12; \
+	done
