@@ -15,12 +15,11 @@ events reach the register side (specification, section Events between the
 clocks). Ports, registers, pins, outline and the ports of the timing views
 are those of 2.0. The scan chains changed length (section Scan).
 
-The timing, power and IR figures of 2.1 will be given from the 2.1
-sign-off run (``make signoff``, sign-off folder
-``build/signoff/saic_eq_eco``). Until then, the sections that give such
-figures hold those of the 2.0 closure run, ``make signoff
-SIGNOFF_FLAGS=--record`` on commit ``4221619`` (sign-off folder
-``build/signoff/saic_eq``), and say so.
+The figures of 2.1 come from its record run, ``make signoff
+SIGNOFF_FLAGS=--record`` on commit ``d12e92d`` (sign-off folder
+``build/signoff/saic_eq_eco``). Where a section gives figures of the 2.0
+closure run on commit ``4221619`` (sign-off folder
+``build/signoff/saic_eq``), it says so.
 
 Clocks
 ------
@@ -48,16 +47,18 @@ these figures:
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
 core_clk   1.472 ns             0.949 ns               0.655 ns
-axi_clk    1.469 ns             0.924 ns               0.628 ns
+axi_clk    1.479 ns             0.929 ns               0.631 ns
 =========  ===================  =====================  ===================
 
-These are the 2.0 figures. The slow and fast ones are the tree means of
-the clock report of the routed 2.0 layout
-(``build/flow/reports/clock_trees.rpt``), and the typical
-ones come from the sign-off's timing. Inside the block the skew between
-registers is 0.179 ns. The port registers lie within 0.085 ns of the mean
-in function, and within 0.091 ns in shift, where ``scan_en`` makes every
-register a port register (slow corner).
+The slow and fast figures are the tree means of the clock report of the
+ECO'd layout (``build/eco/flow/reports/clock_trees.rpt``), and the
+typical ones come from the sign-off's timing. Inside the block the skew
+between registers is 0.182 ns. The port registers lie within 0.084 ns of
+the mean in function, and within 0.091 ns in shift, where ``scan_en``
+makes every register a port register (slow corner). The ECO added four
+sinks to the ``axi_clk`` tree, added three to the ``core_clk`` tree and
+took eleven off it, and changed no clock cell, so 2.0 differs by at most
+10 ps (``axi_clk`` at 1.469 ns slow).
 
 In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
 phase and within the same 100 ps of each other.
@@ -102,11 +103,11 @@ register access may be offered in the first cycle after the reset pin
 rises, and it is taken once the synchronized reset has released, which is
 three rising edges of the domain's clock after the pin rises. The
 testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
-first cycle after each reset, in mid-traffic, and in the 2.0 closure run
-they passed with the other runs of the sign-off's testbench check (10 of
-10). Release 2.1 adds the run ``drops``, with one dropped burst in every
-core cycle and core reset pulses from under one cycle to 20 cycles at both
-``axi_clk`` phases. Its result will be given from the 2.1 sign-off run.
+first cycle after each reset, in mid-traffic. Release 2.1 adds the run
+``drops``, with one dropped burst in every core cycle and core reset
+pulses from under one cycle to 20 cycles at both ``axi_clk`` phases. In
+the 2.1 record run all eleven runs passed on the RTL and on both
+netlists.
 
 Timing budgets at the pins
 --------------------------
@@ -133,10 +134,11 @@ The chip must not change an input before its clock edge at that arrival,
 and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
-(section Views). In the 2.0 closure run every port path met its budget
-at every corner and in both modes. The outputs had at least +1.412 ns of
-setup slack (``s_axis_tready``, slow corner) and +0.162 ns of hold slack
-(``s_axil_rdata[15]``, fast corner). In function ``test_mode``,
+(section Views). In the 2.1 record run every port path met its budget at
+every corner and in both modes. The outputs have at least +1.440 ns of
+setup slack (``s_axis_tready``, slow corner) and +0.160 ns of hold slack
+(``s_axil_rdata[15]``, fast corner), against +1.412 ns and +0.162 ns in
+2.0. In function ``test_mode``,
 ``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
 pins have none either (section Resets).
 
@@ -148,8 +150,11 @@ and running north to south, one of each net every 75.6 um. In block
 coordinates the ``VDD`` straps stand at x = 67.88 + 75.6 k um and the
 ``VSS`` straps at x = 30.08 + 75.6 k um, 26 of each. The straps west of
 x = 1,272 um run from y = 11 um to y = 1,467 um (16 of ``VDD`` and 17 of
-``VSS``), and the others end at y = 802 um, below the notch. The
-figures given below are those of release 2.0.
+``VSS``), and the others end at y = 802 um, below the notch. The ECO
+changed no part of the grid. The figures below are those of the 2.0
+closure run; the 2.1 record run gave the same static drop (0.078% on
+``VDD``, 0.043% on ``VSS``), the same worst current density (0.149 of the
+limit) and 38.81 mW against 38.84 mW at the workload.
 
 The chip feeds the block from its TopMetal2 straps, which must run east to
 west across the TopMetal1 straps at a pitch of 150 um or less for each
@@ -206,9 +211,8 @@ into a chain of its own clock next to its placed neighbours, so patterns
 made for 2.0 do not fit 2.1. The order of each chain is traced from the
 routed netlist by ``make scan-sim`` into
 ``build/sims/scan-sim/chains.txt``, and a pattern of 512 bits shifted
-through every chain of the 2.0 netlist passed. For 2.1 the same check runs
-on the ECO's netlist (``make eco-scan-sim``) in the 2.1 sign-off run, and
-its result will be given from that run.
+through every chain of the ECO'd netlist passed in the 2.1 record run
+(``make eco-scan-sim``), as it did through the 2.0 netlist.
 
 ``test_mode`` is held at 1 for the whole test. It passes the reset pins
 straight to the functional resets, around the synchronizers, and enables
@@ -267,7 +271,9 @@ What is not signed off
 
 Release 2.0 is signed off: the sign-off command's verdict for the 2.0
 closure run on ``4221619`` is ``SIGNOFF PASS``, with 29 checks passed and
-none open. The verdict for 2.1 will be given from the 2.1 sign-off run.
+none open, and its release run passed too. For 2.1 the record run on
+``d12e92d`` gave ``SIGNOFF PASS`` with 30 checks passed; its release run
+from a clean checkout decides the release.
 These points stand outside what the command judges:
 
 * Metal density was not checked, and the block has no fill of its own. It

@@ -1,6 +1,55 @@
 Releases of ``saic_eq``
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 fixes how the drop and done events reach the register side as
+a functional ECO on the routed 2.0 database: ``COUNT`` counts every
+dropped burst once at any rate, and a core reset of any length adds no
+event and loses none taken before it (specification, section Events
+between the clocks; review findings E1 to E4). Ports, registers, pins,
+outline, placement and clock tree are those of 2.0, and no target was
+relaxed. Its release run from a clean checkout is still to come; until it
+passes, release 2.0 is the signed-off release.
+
+Contents
+~~~~~~~~
+
+* ``eco/rtl.patch`` on the 2.0 RTL: the drop count modulo 4 in
+  ``sample_in``, its samples and the drop steps in ``axil_regs``, the
+  delayed core reset and the event mask at the top, a hold cycle of the
+  count and the done toggle in the first reset cycle, and the 2.0 drop
+  pacing removed. ``rtl/`` stays as 2.0.
+* ``eco/tb.patch``: the testbench run ``drops``, added to the locked
+  testbench without changing any other run or check.
+* ``eco/patch.tcl`` and ``eco/eco.tcl``: the netlist patch and the ECO
+  stage on the routed 2.0 database, 29 cells added, none moved.
+* ``signoff/saic_eq_eco.toml``: the ECO's sign-off configuration, with its
+  goals and the ``frozen`` table against the 2.0 layout.
+* The back-substitution unit bench with exact rounding ties, which catches
+  the one mutant new to the 2.1 draw.
+* Hand-off views of the ECO'd layout (``make eco-views``), and the
+  specification, interface and integration notes for 2.1.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on ``d12e92d`` rebuilt the 2.0
+database from the committed files, applied the ECO, ran every check of
+the sign-off command on the ECO's configuration in both modes at the
+slow, typical and fast corners, recorded the main figures in
+``runs/signoff.csv`` and ran the own checks on the ECO'd layout (record
+ECO of release 2.1). The testbench run ``drops`` was run on the 2.0 RTL
+first and failed there.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for 2.0. The project makes no test patterns; the scan shift
+simulation checks the 2.1 chains, whose lengths differ from 2.0's, so a
+pattern set made for 2.0 would not fit 2.1.
+
 Release 2.0
 -----------
 

@@ -43,6 +43,8 @@ release 1.0, make signoff on 8bf37fe      sign-off    +0.425     0         +0.09
 2.0 closure, make signoff on 4221619      ECO         +0.331     0         +0.099/+0.307   0         n/a    973,279     55,349
 2.0 closure, make signoff on 4221619      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
 release 2.0, make signoff on 76c5ae0      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
+2.1 ECO, make signoff on d12e92d          ECO         +0.331     0         +0.106/+0.327   0         0      972,747     55,314
+2.1 ECO, make signoff on d12e92d          sign-off    +0.251     0         +0.109/+0.352   0         0      972,747     55,314
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -73,8 +75,10 @@ and after
 Sign-off: closure run of release 2.0     make signoff on 4221619
 Release 2.0 against release 1.0          closure runs on 7cfbfb8 and 4221619
 Sign-off: release 2.0                    make signoff --release on 76c5ae0
+ECO of release 2.1                       make signoff on d12e92d, ECO on 2.0
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
-the run of ``make signoff`` above, and holds the main figures that later
-runs are held to within 2%.
+the runs of ``make signoff`` above, and holds the main figures that later
+runs are held to within 2%: the rows of ``saic_eq`` for the 2.0 database
+on its own configuration, and those of ``saic_eq-eco`` for 2.1.
