@@ -91,10 +91,11 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 2.0 database alone on the 2.0 configuration, as release 2.0 was signed off
+# The 2.0 database alone on the 2.0 configuration, as release 2.0 was signed
+# off. The README's picture stays that of the ECO'd layout.
 signoff-base:
 	rm -rf build/synth build/flow build/equiv build/sims
-	$(MAKE) --no-print-directory layout layout-picture power-sources
+	$(MAKE) --no-print-directory gds layout-picture power-sources
 	@passed=0; failed=0; \
 	for step in signoff-run views $(OWN_CHECKS); do \
 	    echo "== $$step"; \
