@@ -272,8 +272,9 @@ What is not signed off
 Release 2.0 is signed off: the sign-off command's verdict for the 2.0
 closure run on ``4221619`` is ``SIGNOFF PASS``, with 29 checks passed and
 none open, and its release run passed too. For 2.1 the record run on
-``d12e92d`` gave ``SIGNOFF PASS`` with 30 checks passed; its release run
-from a clean checkout decides the release.
+``d12e92d`` gave ``SIGNOFF PASS`` with 30 checks passed, and its release
+run from a clean checkout of ``a4951c5`` (tag ``v2.1``) passed with the
+release bars, 31 checks.
 These points stand outside what the command judges:
 
 * Metal density was not checked, and the block has no fill of its own. It

@@ -10,8 +10,11 @@ dropped burst once at any rate, and a core reset of any length adds no
 event and loses none taken before it (specification, section Events
 between the clocks; review findings E1 to E4). Ports, registers, pins,
 outline, placement and clock tree are those of 2.0, and no target was
-relaxed. Its release run from a clean checkout is still to come; until it
-passes, release 2.0 is the signed-off release.
+relaxed. It is the design of commit ``a4951c5`` (tag ``v2.1``), built and
+signed off from a clean checkout by ``make signoff
+SIGNOFF_FLAGS=--release``, which gave ``SIGNOFF PASS`` with the sign-off
+command's release bars and passed every own check (record Sign-off:
+release 2.1, in ``runs/``).
 
 Contents
 ~~~~~~~~
@@ -41,7 +44,11 @@ the sign-off command on the ECO's configuration in both modes at the
 slow, typical and fast corners, recorded the main figures in
 ``runs/signoff.csv`` and ran the own checks on the ECO'd layout (record
 ECO of release 2.1). The testbench run ``drops`` was run on the 2.0 RTL
-first and failed there.
+first and failed there. The release run rebuilt the same from a clean
+checkout with the release bars, compared the main figures with
+``runs/signoff.csv`` and ran the own checks, each with a bad case that
+must fail. Its DRC used the kit's main rules; the record run, whose layout
+is the same, ran all 862 rules of the deck and found no marker.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -3,9 +3,9 @@ ECO of release 2.1
 
 Release 2.1 changes how the drop and done events reach the register side
 (specification, section Events between the clocks) as a functional ECO on
-the routed 2.0 database (``eco/README.rst``). ``make signoff
-SIGNOFF_FLAGS=--record`` ran on commit ``d12e92d`` from an empty build
-folder: it rebuilt the 2.0 database with the 2.0 figures at every stage,
+the routed 2.0 database (notes Release 2.1 functional ECO, in ``eco/``).
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit ``d12e92d`` from an
+empty build folder: it rebuilt the 2.0 database with the 2.0 figures at every stage,
 synthesized the patched copy, ran the ECO stage, signed off on
 ``signoff/saic_eq_eco.toml`` with eight jobs and ran the own checks on
 the ECO'd layout, in 39 minutes.
@@ -150,7 +150,9 @@ tie. The back-substitution unit bench now has two exact ties in every
 row, and with the mutant planted in a copy of the RTL it fails (case 17,
 ``U[6]`` 4701 against 4700, at T = 1 and T = 2), so the unit bench
 catches it. The sign-off's draw judges the top-level testbench only, and
-there it still survives.
+there it still survives: a top-level test would need a burst whose
+solution rounds at an exact tie in ``u[6]``, with the model's results for
+it, and the locked vectors hold no such burst.
 
 Not checked
 -----------

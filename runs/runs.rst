@@ -45,6 +45,7 @@ release 1.0, make signoff on 8bf37fe      sign-off    +0.425     0         +0.09
 release 2.0, make signoff on 76c5ae0      sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
 2.1 ECO, make signoff on d12e92d          ECO         +0.331     0         +0.106/+0.327   0         0      972,747     55,314
 2.1 ECO, make signoff on d12e92d          sign-off    +0.251     0         +0.109/+0.352   0         0      972,747     55,314
+release 2.1, make signoff on a4951c5      sign-off    +0.251     0         +0.109/+0.352   0         0      972,747     55,314
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -76,6 +77,7 @@ Sign-off: closure run of release 2.0     make signoff on 4221619
 Release 2.0 against release 1.0          closure runs on 7cfbfb8 and 4221619
 Sign-off: release 2.0                    make signoff --release on 76c5ae0
 ECO of release 2.1                       make signoff on d12e92d, ECO on 2.0
+Sign-off: release 2.1                    make signoff --release on a4951c5
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
