@@ -46,6 +46,7 @@ release 2.0, make signoff on 76c5ae0      sign-off    +0.251     0         +0.10
 2.1 ECO, make signoff on d12e92d          ECO         +0.331     0         +0.106/+0.327   0         0      972,747     55,314
 2.1 ECO, make signoff on d12e92d          sign-off    +0.251     0         +0.109/+0.352   0         0      972,747     55,314
 release 2.1, make signoff on a4951c5      sign-off    +0.251     0         +0.109/+0.352   0         0      972,747     55,314
+2.0 alone, make signoff-base on 31d01d4   sign-off    +0.251     0         +0.109/+0.329   0         0      973,279     55,349
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's

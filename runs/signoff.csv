@@ -3,7 +3,6 @@ saic_eq,bench_burst_cycles,15746
 saic_eq,cell_area_um2,973279
 saic_eq,core_area_um2,2.84028e+06
 saic_eq,die_area_um2,2.91659e+06
-saic_eq,die_aspect,1.33333
 saic_eq,excepted_endpoints,12
 saic_eq,exceptions,8
 saic_eq,hold_slack_ns,0.109144
