@@ -8,7 +8,10 @@ first complete layout, after RTL freeze, findings with a D from the review
 of the release 2.0 change to the detector and the outline, findings with an
 E from the review of the release 2.1 change to the drop count, and findings
 with an F from the review of release 3.0 (spare cells, fill and density,
-and the clock tree). The last
+and the clock tree). Findings with a G came from a review of the released
+3.0 block against its interface, and findings with an H from the review of
+the release 3.1 change, which gates the AXI4-Lite readies in reset as a
+metal-only ECO. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -161,6 +164,57 @@ yet on the integrated design, the README's list of open items says so.
      - the platform's fill rules list TopMetal2 too, which belongs to the chip, and the floorplan check's layer rule reads nets and pins but not the DEF's fill; Activ and GatPoly fill can't be drawn over the rows, since the decks allow no device layer over a cell
      - the project's own fill rules name Metal1 to TopMetal1 with the kit's figures; Activ and GatPoly come from the fill and decap cells in every row; the layer rule reads the DEF's fill
      - floorplan check ``layers`` on the routed DEF with fill, with a bad case of TopMetal2 fill; sign-off density rules
+   * - G1
+     - medium
+     - a master that is not reset with the block raises AW, W and AR just before E0, the first ``axi_clk`` edge after ``axi_rst_n`` falls. At E0 the flops still see the reset released and set both readies, which stay 1 until E1 while the logic is in reset. All three requests are taken at E1, where the reset branch runs, so ``CONFIG`` is not written, no B or R response ever comes, and the master hangs. The testbench's master drops its valids when the reset pin falls, so no run held a request across the reset
+     - each ready is ANDed with the synchronized AXI reset (one gate for ``awready`` and ``wready``, one for ``arready``, no flop), as a metal-only ECO on the spare cells of 3.0 (release 3.1); a held request is then taken two edges after the release and answered
+     - testbench run ``axil_reset_hold`` of the 3.1 testbench patch, with requests held across AXI resets at four phases; it fails on 3.0 in the G1 case and passes on 3.1
+   * - G2
+     - low
+     - the interface lets the first cycle after a reset carry a transfer, but ``arready`` and ``awready`` rise one edge after they see a request, so a request raised in the first cycle after the release is taken at the second edge after it
+     - the interface, the specification and the integration notes state that the first AXI4-Lite request after a reset is taken two edges after the release; no gate changes, since nothing is lost
+     - testbench runs ``axil_reset_hold`` (held requests taken two edges after the release) and ``axi_reset`` (an access offered in the first cycle after the reset)
+   * - G3
+     - low
+     - the interface says that ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, but ``irq`` is a register loaded from them, so it rises and falls one ``axi_clk`` edge after them
+     - the documents state that ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one edge later, so it falls one edge after a clearing write is taken unless an event arrives at that edge
+     - testbench run ``irq_clear`` of the 3.1 testbench patch
+   * - G4
+     - low
+     - the interface says that ``RESULT`` and ``STATUS`` read as their reset values while the core is in reset, but they reset synchronously, so a read at the core edge at which the synchronized reset is asserted, or at the next, returns the running values (``busy`` = 1, for example)
+     - the documents state that both read their reset values from the second core edge of a core reset
+     - testbench run ``core_reset``, which reads both four core cycles into the reset; no run reads them at the first two core edges
+   * - G5
+     - low
+     - the interface states the discard up to the next ``tlast`` for a core reset alone, but ``sample_in`` starts every core reset in discard, power-on included, so the first burst after a reset of both domains is lost
+     - the documents state that the first burst after a reset of both domains, as at power-on, is discarded
+     - every testbench run, whose leading dummy burst after the power-on reset must be discarded
+   * - H1
+     - high
+     - AW and W raised two edges before E0 set the ready at the edge before E0, so the write is taken at E0 by logic still out of reset, lands, and is reset at E1, while ``bvalid`` shows from E0 to E1. The planned run, which required every held request to be taken after the release, fails at this phase on 3.0 and 3.1 alike, and the gate does not change it
+     - a request taken at or before E0 is a transaction in flight, whose response completes at E1 only if the master is ready then and is otherwise lost, and the run expects that outcome at this phase. The valid outputs stay ungated, since gating them would lose every such response. The integration notes ask that a master that can hold requests across the block's AXI reset be reset or stopped with it
+     - testbench run ``axil_reset_hold`` at its four phases
+   * - H2
+     - high
+     - the plan listed the changed masks (Metal1 to Metal3, Via1, Via2) in the ``frozen`` check's ``layers``; the sign-off command compares the wires, vias and fill of every listed layer and fails on any difference, so the new Metal2 wire fails the check, while a moved Metal4 wire would pass unseen
+     - ``layers`` names the layers that must stay as in 3.0 (Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, and Metal1 or Via1 where the route leaves them alone), and the ECO record names the changed masks
+     - sign-off ``frozen`` check of the ECO configuration, its ``layers`` list and ``nets_rerouted``
+   * - H3
+     - high
+     - the router moves neighbouring wires and clock trunks whatever their wire type or ``dont_touch``, and lowering the top layer on a routed database stops at the old guides, so a reroute of the touched nets on the routed 3.0 database would change Metal4 or Metal5, or stop
+     - the changed nets are routed in a scratch session read from the DEF, with every other net made special with its shapes and Metal3 as the top routing layer, and their wiring is spliced into the patched DEF; the 3.0 DEF is first checked for shapes of the touched nets above Via2
+     - sign-off ``frozen`` check of the ECO configuration, its ``layers`` list and ``nets_rerouted``
+   * - H4
+     - medium
+     - a clearing write taken at edge W makes ``irq`` fall at W + 1, but a master that holds ``bready`` low for k cycles completes the response at W + 1 + k, and an event at W wins over the clear and keeps ``irq`` at 1, so the planned statement that ``irq`` falls at the edge at which the clearing write's response completes fails in both cases
+     - ``irq`` is registered and follows ``IRQ_STATUS & IRQ_ENABLE`` one edge later, so it falls one edge after a clearing write is taken unless an event arrives at that edge
+     - testbench run ``irq_clear``, which clears an interrupt with ``bready`` held low and with an event at the clearing edge
+
+E0 and E1 in G1 and H1 are the first two ``axi_clk`` edges of an AXI
+reset, and Er is the edge at which its synchronized reset is released
+(specification, section Resets at the ports). G2 to G5 describe 3.0 and
+3.1 alike and were corrected in the documents alone. G1 is the only change
+of behaviour in 3.1.
 
 R10 differs from the plan, which asked for two or three boundary
 multipliers. With the stage plan of the specification, three multipliers

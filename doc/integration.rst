@@ -24,6 +24,10 @@ The figures come from the 3.0 record run, ``make signoff
 SIGNOFF_FLAGS=--record`` on commit ``e422c91`` (sign-off folder
 ``build/signoff/saic_eq``).
 
+Release 3.1 changes 3.0 in metal alone, so that the AXI4-Lite port takes
+no request while its logic is in reset (section Release 3.1). The figures
+of these notes remain those of 3.0.
+
 Clocks
 ------
 
@@ -86,27 +90,40 @@ taking the same reset. Because the front end is not reset with the block,
 the block then discards sample transfers up to and including the next
 ``tlast``, so the burst in progress at the reset is lost and the next one is
 taken normally. The registers ``CONFIG``, ``IRQ_STATUS`` and ``COUNT`` keep
-their values. In releases 2.1 and 3.0 every drop and done taken up to the core edge
-at which the reset takes effect is counted once, and the reset adds no
-event, for a ``core_rst_n`` pulse of any length (interface, section
-Resets). Release 2.0 could count a false event after a short core reset
-and lose one taken as the reset took effect.
+their values. In releases 2.1 to 3.1 every drop and done taken up to the
+core edge at which the reset takes effect is counted once, and the reset
+adds no event, for a ``core_rst_n`` pulse of any length (interface,
+section Resets). Release 2.0 could count a false event after a short core
+reset and lose one taken as the reset took effect.
+
+A reset of both domains, as at power-on, includes a core reset, so the
+block then also discards the sample transfers up to and including the
+first ``tlast``, and the front end's first burst after power-on is lost.
 
 An AXI reset alone returns the registers to their reset values and lowers
-``irq``. An AXI4-Lite transaction in flight is lost without a response, so
-the AXI master must be reset with ``axi_rst_n`` or drop its outstanding
-requests. The core runs on: bursts in flight keep the configuration that
+``irq``. The core runs on: bursts in flight keep the configuration that
 they took at their ``tlast``, and a burst whose ``tlast`` arrives during the
 AXI reset takes the reset values of ``CONFIG``. As in 2.0, ``COUNT``
 counts from the last AXI reset, and events during the AXI reset are not
 counted.
 
+A register access that the block took up to the first ``axi_clk`` edge
+after ``axi_rst_n`` falls is in flight. Its response completes only if the
+master takes it by the second edge, and is lost otherwise (interface,
+section Resets). In release 3.1 a request that the master holds across the
+reset is taken two edges after the release and answered, while 3.0 can
+take such a request in reset and never answer it (section Known
+weaknesses). A master that can hold requests across the block's AXI reset
+must therefore be reset or stopped with it, for example by the same reset
+pin.
+
 After either reset the ports show through their handshakes when the domain
 is out of reset, so the chip needs no count of clock edges. A burst or a
 register access may be offered in the first cycle after the reset pin
-rises, and it is taken once the synchronized reset has released, which is
-three rising edges of the domain's clock after the pin rises. The
-testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
+rises. The synchronized reset is released at the third rising edge of the
+domain's clock after the pin rises. A burst transfer is taken from the
+next edge on, and a register access at the second edge after the release
+at the earliest. The testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
 first cycle after each reset, in mid-traffic. The run ``drops``, added in
 2.1, has one dropped burst in every core cycle and core reset pulses from
 under one cycle to 20 cycles at both ``axi_clk`` phases. In the 3.0
@@ -268,6 +285,25 @@ one must clock it from a leaf of its clock's tree and stitch it into a
 chain of that clock, and a change that uses any spare must run the
 sign-off again on the changed layout.
 
+Release 3.1
+-----------
+
+Release 3.1 gates ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` with the synchronized AXI reset, so the port takes no
+request from the second ``axi_clk`` edge of an AXI reset to the first edge
+after its release (design review G1, and interface, section Resets). The
+change is made in metal alone on the routed 3.0 layout, with spare cells
+of the 3.0 layout (section Spare cells). No cell is added, removed,
+resized or moved, and ports, pins, pin order, outline and clock tree stay
+those of 3.0. The sign-off command's ``frozen`` check of the ECO's own
+configuration holds them against the routed 3.0 layout.
+
+Release 3.1 changes the masks of Via1, Metal2, Via2 and Metal3, and Metal1
+where the router used it; the final list is in the ECO record. The base
+layers and every layer from Via3 up are those of 3.0, with their wires,
+vias and fill. The chip must time the three ready outputs again with the
+timing models of 3.1, since they now also depend on the AXI reset.
+
 Fill and density
 ----------------
 
@@ -303,6 +339,11 @@ Known weaknesses
   over about 510 cycles overflows the 255-deep drop backlog, and ``COUNT``
   then misses every second drop. Releases 2.1 and 3.0 have no backlog and
   count every drop.
+* Release 3.0 only: a request that a master raises just before the first
+  ``axi_clk`` edge of an AXI reset, and holds, is taken at the next edge
+  while the registers are in reset and is never answered, so a master that
+  is not reset with the block hangs (design review G1). Release 3.1 gates
+  the readies with the reset.
 * The netlist simulations run without cell delays, so hold in the scan
   chains rests on static timing alone.
 

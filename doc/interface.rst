@@ -6,11 +6,13 @@ This document specifies what is seen at the ports and registers of
 processing itself are in the document SAIC burst equalizer ``saic_eq``:
 specification.
 
-The document describes release 3.0, whose function is exactly that of
-release 2.1. It has the ports, registers and addresses of release 2.0, and
-2.1 changed only how the burst-dropped and burst-done events reach
-``COUNT`` and ``IRQ_STATUS`` (specification, section Events between the
-clocks). Where 2.0 behaves differently, the section concerned says so.
+The document describes release 3.1. It has the ports, registers and
+addresses of release 2.0. Release 2.1 changed only how the burst-dropped
+and burst-done events reach ``COUNT`` and ``IRQ_STATUS`` (specification,
+section Events between the clocks), 3.0 has the function of 2.1, and 3.1
+changes only the AXI4-Lite readies during an AXI reset (section Resets).
+Where an earlier release behaves differently, the section concerned says
+so.
 
 Ports
 -----
@@ -49,7 +51,7 @@ port                   dir    width   clock     function
 ``s_axil_rresp``       out    2       axi       always OKAY
 ``s_axil_rvalid``      out    1       axi
 ``s_axil_rready``      in     1       axi
-``irq``                out    1       axi       level, high while an enabled event is pending
+``irq``                out    1       axi       level, ``IRQ_STATUS & IRQ_ENABLE`` one edge later
 ``test_mode``          in     1                 0 in function, 1 in scan
 ``scan_en``            in     1                 scan shift enable
 ``scan_in``            in     8                 scan chain inputs
@@ -117,8 +119,13 @@ transfer, so a write during processing applies to later bursts only.
 
 ``IRQ_STATUS.done`` is set for every burst whose processing ends, which is when its soft
 values are in the soft store,
-and ``drop`` for every dropped burst. Writing 1 clears a bit. ``irq`` is 1
-while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. Both reset to 0.
+and ``drop`` for every dropped burst. Writing 1 clears a bit. Both
+registers reset to 0. ``irq`` is registered and follows ``IRQ_STATUS &
+IRQ_ENABLE`` one ``axi_clk`` edge later. It rises one edge after an event
+sets an enabled bit. It falls one edge after the write that clears the
+last enabled bit is taken, however long the master then holds ``bready``
+low, unless an event arrives at the edge at which the write is taken. That
+event wins over the clear, and ``irq`` stays 1.
 
 ``COUNT`` counts burst-done and burst-dropped events since the last AXI
 reset, wrapping at 65,536. Each event counts exactly once, whichever
@@ -135,7 +142,7 @@ every core cycle the backlog saturated after about 510 cycles, and from then
 on ``drop_count`` missed every second drop.
 
 ``RESULT`` holds the figures of the last burst whose processing ended. It
-resets to 0 with the core.
+resets to 0 with the core (section Resets).
 
 ``STATUS`` shows the core's state in the cycle that the read samples:
 ``busy`` while the equalizer processes a burst, ``banks_full`` the number
@@ -163,23 +170,29 @@ Resets
 Both resets may be asserted at any time. Each is taken into its domain on
 clock edges (specification, section Clocks, resets and modes), so the clocks must
 run during reset and a pulse must last at least four cycles of its clock.
-The event counting of releases 2.1 and 3.0 is exact for a core reset pulse
+The event counting of releases 2.1 to 3.1 is exact for a core reset pulse
 of any length, also one shorter than a core cycle, and that of release 2.0
 was not (see below).
 Within three clock edges of a reset's assertion every port of that domain
 is idle: ``s_axis_tready``, ``m_axis_tvalid``, the AXI4-Lite ready and
-valid outputs and ``irq`` are 0. No port accepts a transfer while the logic
-behind it is in reset. The first cycle after a reset ends can carry a
-transfer.
+valid outputs and ``irq`` are 0. In release 3.1 no port accepts a transfer
+while the logic behind it is in reset, and 3.0 has one exception (see AXI
+reset alone). A transfer may be offered in the first cycle after a reset
+ends. The sample stream takes it at the first ``core_clk`` edge after the
+synchronized reset is released, and the AXI4-Lite port at the second
+``axi_clk`` edge after it.
 
 Core reset alone. Every burst in the buffers, every soft value and the
 per-burst results are lost. A soft packet in flight ends without
 ``m_axis_tlast``. Because the front end is not reset with the block, the
 sample stream then discards every transfer up to and including the next
 ``tlast`` and counts nothing for it. The next burst is taken normally.
-While the core is in reset, ``RESULT`` and ``STATUS`` read as their reset
-values and no new event arises. ``CONFIG``, ``IRQ_STATUS`` and ``COUNT``
-keep their values.
+``RESULT`` and ``STATUS`` take their reset values at the second core edge
+of the reset. A read taken at an ``axi_clk`` edge up to and including that
+core edge can still return the running values (``busy`` = 1, for
+example), and a later read while the core is in reset returns the reset
+values. No new event arises during the reset. ``CONFIG``, ``IRQ_STATUS``
+and ``COUNT`` keep their values.
 
 The synchronized core reset is asserted at the first rising ``core_clk``
 edge after ``core_rst_n`` falls. Every drop whose ``tlast`` and every done
@@ -192,13 +205,38 @@ after a short core reset that started on a core edge between two
 taken at the edge at which the reset was asserted, or one core edge before
 it.
 
-AXI reset alone. The registers return to their reset values, ``irq``
-falls, and an AXI transaction in flight is lost without a response. The
-core runs on: bursts in flight keep the configuration of their
+Reset of both domains. A reset of both domains, as at power-on, includes
+a core reset, so the sample stream then also discards every transfer up to
+and including the first ``tlast``. The first burst after power-on is lost
+and counts nothing.
+
+AXI reset alone. The registers return to their reset values and ``irq``
+falls. The core runs on. Bursts in flight keep the configuration of their
 descriptors, and a burst whose ``tlast`` arrives during the AXI reset
 takes the reset values of ``CONFIG``. As in release 2.0, ``COUNT`` counts
 from the last AXI reset, and events taken while the AXI domain is in reset
 are not counted.
+
+Three ``axi_clk`` edges describe the AXI4-Lite port around the reset. E0
+is the first edge after ``axi_rst_n`` falls, at which the synchronized
+reset is asserted. E1 is the next edge, the first at which the registers
+take their reset. Er is the edge at which the synchronized reset is
+released, the third rising edge after ``axi_rst_n`` rises. On each channel
+(AW with W and B, and AR and R), release 3.1 behaves as follows:
+
+* A request taken at or before E0 was taken by logic out of reset and is
+  in flight. Its write lands and is reset at E1. A response still pending
+  at E1 completes there if ``bready`` or ``rready`` is 1, and is lost
+  otherwise.
+* No request is taken at E1 or at a later edge up to Er, nor at Er + 1.
+* A request held across the reset is taken at Er + 2 and answered OKAY.
+  Its write lands, and its read returns the register's value after the
+  reset.
+
+The specification gives the edges of each channel in a table (section
+Resets at the ports). Release 3.0 differs in one case. Its readies are not
+gated, so a request first seen at E0 is taken at E1, while the registers
+are in reset, and is never answered.
 
 Memories
 --------

@@ -12,8 +12,10 @@ clock of 143 MHz in IHP SG13G2, with an AXI4-Lite port for configuration
 and status.
 
 This document is the specification that the reference model, the RTL and
-the testbench follow. It describes release 3.0, whose function is that of
-release 2.1; where 2.0 differs, the section concerned says so. Ports,
+the testbench follow. It describes release 3.1, whose function is that of
+releases 3.0 and 2.1 except that the AXI4-Lite port takes no request while
+its logic is in reset (section Resets at the ports). Where an earlier
+release differs, the section concerned says so. Ports,
 registers and resets are specified in the document ``saic_eq``
 interface.
 
@@ -616,7 +618,8 @@ domain therefore changes no flop between two clock edges, and the other
 domain never samples a torn value. The clocks must run while a reset is
 asserted, and a reset pulse must last at least four cycles of its domain's
 clock. What a reset of each domain alone does is specified in the document
-``saic_eq`` interface, section Resets.
+``saic_eq`` interface, section Resets, and the edges at which the ports
+stop and start again in section Resets at the ports below.
 
 Events never cross as one-cycle pulses. How the two core events reach the
 register side is specified in section Events between the clocks.
@@ -637,8 +640,8 @@ Events between the clocks
 
 Two core events are counted on the register side: a burst dropped by
 ``sample_in`` at its ``tlast``, and a burst done by ``eq_control`` when its
-processing ends. Releases 2.1 and 3.0 carry them as follows (3.0 has the
-function of 2.1); where 2.0 differs is stated at the end of this section.
+processing ends. Releases 2.1, 3.0 and 3.1 carry them alike, as follows;
+where 2.0 differs is stated at the end of this section.
 
 Rule. Every dropped burst and every done burst is counted once in
 ``COUNT`` and sets its ``IRQ_STATUS`` bit, whatever ``axi_clk`` phase it
@@ -679,6 +682,14 @@ twice between two samples and the difference is 0, 1 or 2 and never
 ambiguous modulo 4. A drop reaches ``COUNT`` and ``IRQ_STATUS`` on the
 second ``axi_clk`` edge after the core edge at which ``drop_mod4`` stepped,
 or on the third.
+
+``irq`` is a register, loaded on every ``axi_clk`` edge with the OR of
+``IRQ_STATUS & IRQ_ENABLE`` as they stood before that edge, so it follows
+them one edge later. It rises one edge after an event sets an enabled bit,
+and it falls one edge after a clearing write is taken, however late the
+master takes the write response, unless an event arrives at the edge at
+which the write is taken. That event wins over the clear, and ``irq`` stays 1
+(design review G3 and H4).
 
 Derivation of the mask. Number the core edges so that the synchronized
 reset ``R`` is 1 after edges ``r`` to ``r + L - 1`` and 0 after
@@ -742,6 +753,104 @@ at one phase, since the toggle cleared before any ``axi_clk`` edge sampled
 it, and an event one edge earlier was lost when the mask covered the edge
 that sampled it. In 2.0 a drop reached ``COUNT`` one ``axi_clk`` edge
 earlier than in 2.1.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 changes one thing against 3.0 here, the gating of the three
+AXI4-Lite readies with the synchronized AXI reset (design review G1).
+Everything else in this section describes both releases.
+
+Edges of an AXI reset. We name three ``axi_clk`` edges:
+
+=====  =====================================================================
+edge   definition
+=====  =====================================================================
+E0     the first ``axi_clk`` edge after ``axi_rst_n`` falls, at which the
+       synchronized reset is asserted
+E1     the edge after E0, the first at which the registers take their reset
+Er     the edge at which the synchronized reset is released, the third
+       rising edge after ``axi_rst_n`` rises
+=====  =====================================================================
+
+At E0 the flops of ``axil_regs`` still see the reset released and update as
+in normal operation. They take their reset at every edge from E1 to Er and
+run again from Er + 1.
+
+Handshake. ``awready`` and ``wready`` come from the flop ``write_ready``,
+and ``arready`` from ``read_ready``. Such a flop is set at an edge at which
+it sees its request (AW with W, or AR) and no response of its channel
+pending, and cleared at the next edge, at which the request is taken. A
+request is therefore taken at the second edge at which the master holds
+it, and the first request after a reset is taken at Er + 2, two edges
+after the release, however early it was raised (design review G2). In
+3.1 each ready leaves the block ANDed with the synchronized AXI reset. The
+valid outputs ``bvalid`` and ``rvalid`` are not gated, since that would
+lose every response in flight.
+
+Write channel in release 3.1, for AW with W held by the master and its B
+response:
+
+============  ===========================================  =========================================
+edge          AW and W                                     B
+============  ===========================================  =========================================
+E0            taken if the ready was set at the edge       ``bvalid`` rises for a write taken here
+              before, and the write lands
+E1            not taken                                    a pending response completes if
+                                                           ``bready`` is 1, and ``bvalid`` falls
+E1 + 1 to Er  not taken                                    ``bvalid`` stays 0
+Er + 1        not taken, the ready is set for it           ``bvalid`` stays 0
+Er + 2        taken, and the write lands                   ``bvalid`` rises, the response is OKAY
+============  ===========================================  =========================================
+
+Read channel in release 3.1, for AR held by the master and its R response:
+
+============  ===========================================  =========================================
+edge          AR                                           R
+============  ===========================================  =========================================
+E0            taken if the ready was set at the edge       ``rvalid`` rises for a read taken here
+              before, and ``rdata`` is loaded
+E1            not taken                                    a pending response completes if
+                                                           ``rready`` is 1, then ``rvalid`` falls
+                                                           and ``rdata`` clears
+E1 + 1 to Er  not taken                                    ``rvalid`` stays 0
+Er + 1        not taken, the ready is set for it           ``rvalid`` stays 0
+Er + 2        taken                                        ``rvalid`` rises with the register's
+                                                           value after the reset, OKAY
+============  ===========================================  =========================================
+
+So in 3.1 no request is taken at E1 or at a later edge while the reset is
+asserted, nor at the first edge after Er. A request held across the reset
+is taken at Er + 2 and answered. Its write lands, and its read returns the
+register's value after the reset (the reset value of ``CONFIG``, for
+example). A request taken at or before E0 was taken by logic out of reset
+and is in flight. Its write lands and is reset at E1. If its response is
+still pending at E1, it completes there only if the master is ready, and it
+is lost otherwise. A read that completes at E1 returns the value read at
+E0.
+
+In 3.0 the readies come straight from their flops. A request first seen at
+E0 sets its ready there, and the ready stays 1 until E1, so the request is
+taken at E1 while the logic is in reset and is never answered. The B or R
+response never comes, and the master hangs. Every other row of the two
+tables holds for 3.0 as well.
+
+Core reset. The synchronized core reset is asserted at the first
+``core_clk`` edge after ``core_rst_n`` falls, and the core flops take it
+from the next core edge on. ``RESULT`` and ``STATUS`` reset synchronously,
+so they read their reset values from the second core edge of a core reset.
+A read taken at an ``axi_clk`` edge up to and including that core edge can
+still return the running values, ``busy`` = 1 during a burst for example
+(design review G4). ``s_axis_tready`` is ANDed with the synchronized core
+reset in every release, so the sample stream takes no transfer from the
+second core edge of a reset up to its release, and takes one again at the
+first core edge after the release.
+
+Reset of both domains. A reset of both domains, as at power-on, is a core
+reset as well, so ``sample_in`` starts in discard after it too. The
+transfers up to and including the first ``tlast`` are discarded and
+counted nowhere, and a front end that starts at a burst boundary loses its
+first burst (design review G5).
 
 Clock gates
 ~~~~~~~~~~~
