@@ -63,11 +63,28 @@ def shrunk_area(points, margin):
     return polygon_area(points) - perimeter * margin + turns * margin * margin
 
 
+def read_used_spares(path):
+    """Spare cells and their masters from the eco_spares list of an ECO script."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*set\s+eco_spares\s+\{([^{}]*)\}", text, re.M)
+    if not match:
+        raise ValueError(f"{path} sets no eco_spares list")
+    words = match.group(1).split()
+    if not words or len(words) % 2:
+        raise ValueError(f"eco_spares of {path} is not a list of cells and masters")
+    spares = dict(zip(words[0::2], words[1::2]))
+    if len(spares) != len(words) // 2:
+        raise ValueError(f"eco_spares of {path} names a cell twice")
+    return spares
+
+
 class Checker:
-    def __init__(self, layout, lef, settings):
+    def __init__(self, layout, lef, settings, used_spares=None):
         self.layout = layout
         self.lef = lef
         self.settings = settings
+        self.used_spares = used_spares or {}
         self.failures = 0
         self.width = settings["die_width"]
         self.height = settings["die_height"]
@@ -429,6 +446,12 @@ class Checker:
         faults = []
         groups = {}
         area = 0.0
+        rewired = 0
+        for inst, master in self.used_spares.items():
+            if inst not in self.layout.components or not inst.startswith(prefix):
+                faults.append(f"ECO spare {inst} is not a spare cell of the layout")
+            elif self.master(inst) != master:
+                faults.append(f"ECO spare {inst} is {self.master(inst)}, not {master}")
         for inst in self.layout.components:
             if not inst.startswith(prefix):
                 continue
@@ -450,7 +473,10 @@ class Checker:
                 if net is None:
                     faults.append(f"{inst}/{pin} open")
                 elif driver is None or driver[0] == "PIN" or self.master(driver[0]) not in TIE_CELLS:
-                    faults.append(f"{inst}/{pin} on {net}, which no tie cell drives")
+                    if inst in self.used_spares and driver is not None:
+                        rewired += 1
+                    else:
+                        faults.append(f"{inst}/{pin} on {net}, which no tie cell drives")
                 elif len(self.net_connections(net)) - 1 > fanout:
                     faults.append(f"tie net {net} has {len(self.net_connections(net)) - 1} loads, over {fanout}")
 
@@ -476,9 +502,12 @@ class Checker:
         elif worst[0] > reach:
             faults.append(f"register {worst[1]} is {worst[0]:.0f} um from the nearest group, over {reach:.0f}")
         cells = sum(len(boxes) for boxes in groups.values())
+        tied = "inputs tied"
+        if self.used_spares:
+            tied += f", but for {rewired} inputs of the {len(self.used_spares)} spares that the ECO uses"
         self.result("spares", not faults, "; ".join(list(dict.fromkeys(faults))[:4]) or
                     f"{len(groups)} groups, {cells} cells of {area:.0f} um2, every register within "
-                    f"{worst[0]:.0f} um of a group, inputs tied")
+                    f"{worst[0]:.0f} um of a group, {tied}")
 
 
 def main():
@@ -487,9 +516,16 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings files")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--only", nargs="*", help="run only these checks")
+    parser.add_argument("--used-spares", help="ECO script whose eco_spares list names the spare cells it rewires")
     args = parser.parse_args()
 
-    checker = Checker(Def(args.def_file), Lef(args.lef), read_settings(*args.settings))
+    used_spares = None
+    if args.used_spares:
+        try:
+            used_spares = read_used_spares(args.used_spares)
+        except (OSError, ValueError) as error:
+            sys.exit(f"check_placed.py: {error}")
+    checker = Checker(Def(args.def_file), Lef(args.lef), read_settings(*args.settings), used_spares)
     checks = {
         "outline": checker.check_outline,
         "utilization": checker.check_utilization,

@@ -11,7 +11,7 @@ proc result {name passed detail} {
     if {!$passed} { incr ::failures }
 }
 
-# Warnings in a tool's output
+# Warnings in a tool's output, each with the first objects it lists
 # Spare cells are left out of the pins and cells listed below a warning, and
 # a warning that lists only spares does not count, because check_setup takes
 # the tied-low clock pin of every spare flop for an unclocked register pin.
@@ -21,15 +21,17 @@ proc warnings_in {text} {
     foreach line [concat [split $text \n] [list ""]] {
         if {$warning ne "" && [regexp {^\s+(\S+)$} $line -> object]} {
             incr listed
-            if {![string match $::spare_prefix* $object]} { incr kept }
+            if {![string match $::spare_prefix* $object]} { lappend kept $object }
             continue
         }
-        if {$warning ne "" && ($listed == 0 || $kept > 0)} { lappend found $warning }
+        if {$warning ne "" && ($listed == 0 || [llength $kept] > 0)} {
+            lappend found [string trimright "$warning [join [lrange $kept 0 3] {, }]"]
+        }
         set warning ""
         if {[regexp {^(?:.*\[WARNING [A-Z]+-\d+\]|Warning:)} $line]} {
             set warning $line
             set listed 0
-            set kept 0
+            set kept {}
         }
     }
     return $found

@@ -226,7 +226,7 @@ check-placed-bad:
 	    fi; \
 	done
 
-ci-flow: flow-checks check-placed check-placed-bad
+ci-flow: flow-checks flow-checks-bad check-placed check-placed-bad
 
 # The same check on the routed layout, whose utilization counts the clock
 # tree and the hold buffers too

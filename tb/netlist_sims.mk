@@ -12,6 +12,7 @@ ROUTED_NETLIST := $(FLOW_BUILD)/final.v
 SIM_SEED ?= 1
 BROKEN_CHAIN ?= 3
 HELD_PORT ?= irq
+STITCHED_SPARE ?= spare_0_0
 
 # Kit models, read in place
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,11 +21,11 @@ SIM_MACROS := $(foreach size,256x32 64x64 256x16,$(KIT_MODELS)/sg13g2_sram/veril
 SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_CELLS) \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_MACROS)
 
-.PHONY: scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl
+.PHONY: scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl
 
 # The flow's NETLIST is the synthesized one, which has no scan chains, so
 # these targets set their own. NETLIST=... on the command line still wins.
-scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad: NETLIST = $(ROUTED_NETLIST)
+scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad: NETLIST = $(ROUTED_NETLIST)
 
 # Spare flops are made after stitching and belong to no chain
 SPARE_PREFIX := spare_
@@ -68,6 +69,18 @@ scan-sim-bad:
 	$(call netlist_script,break_chain,$(NETLIST) $(SIMS_BUILD)/$@/broken.v --chain $(BROKEN_CHAIN))
 	@$(call sim_files,$(SIMS_BUILD)/$@/files.f,$(SIMS_BUILD)/$@/broken.v tb/scan/scan_shift_tb.sv)
 	@$(call sim_fail,$(SIMS_BUILD)/$@,scan_shift_tb,SCAN SHIFT)
+
+# A copy with a spare flop stitched into a chain must stop the tracer, and
+# the tracer must name the spare
+scan-sim-spare-bad:
+	@$(call sim_folder,$(SIMS_BUILD)/$@)
+	$(call netlist_script,stitch_spare,$(NETLIST) $(SIMS_BUILD)/$@/stitched.v --spare $(STITCHED_SPARE))
+	@status=0; $(call netlist_script,scan_chains,$(SIMS_BUILD)/$@/stitched.v --include $(SIMS_BUILD)/$@/chains.svh \
+	    --spare-prefix $(SPARE_PREFIX)) > $(SIMS_BUILD)/$@/chains.log 2>&1 || status=$$?; \
+	cat $(SIMS_BUILD)/$@/chains.log; \
+	if [ $$status -ne 0 ] && grep -q '^scan chains: .* $(STITCHED_SPARE) on chain' $(SIMS_BUILD)/$@/chains.log; then \
+	    echo "the bad input failed, as it must, see $(SIMS_BUILD)/$@/chains.log"; \
+	else echo "the spare flop on a chain was not caught (exit $$status), see $(SIMS_BUILD)/$@/chains.log"; exit 1; fi
 
 # Control outputs after reset
 reset-x-sim:

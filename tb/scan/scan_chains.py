@@ -62,10 +62,12 @@ def main():
     scan_flops = {name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.cell)}
     spares = {name for name in scan_flops if args.spare_prefix and name.lstrip("\\").startswith(args.spare_prefix)}
     missing = scan_flops - spares - set(on_chains)
-    chained_spares = spares & set(on_chains)
+    chained_spares = sorted(spares & set(on_chains))
     if len(on_chains) != len(set(on_chains)) or missing or chained_spares:
+        chain_of = {flop.name: index for index, (flops, _) in enumerate(chains) for flop in flops}
+        named = "".join(f", {name} on chain {chain_of[name]}" for name in chained_spares[:4])
         sys.exit(f"scan chains: {len(missing)} scan flops on no chain, "
-                 f"{len(on_chains) - len(set(on_chains))} on two, {len(chained_spares)} spare flops on a chain")
+                 f"{len(on_chains) - len(set(on_chains))} on two, {len(chained_spares)} spare flops on a chain{named}")
     if spares:
         print(f"scan chains: {len(spares)} spare flops on no chain, as they must be")
 
