@@ -11,6 +11,9 @@ include flow/flow.mk
 include tb/netlist_sims.mk
 include flow/grid_checks.mk
 include flow/density.mk
+include flow/spare_checks.mk
+include eco/eco.mk
+include eco/runs.mk
 
 .PHONY: ci model unit docs lock bench mutants signoff-ci signoff signoff-run signoff-density
 
@@ -24,7 +27,7 @@ unit:
 
 # Documents are plain reStructuredText
 docs:
-	@for doc in README.rst doc/*.rst runs/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
+	@for doc in README.rst doc/*.rst eco/README.rst runs/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
 	    $(PYTHON) -m docutils --halt=warning $$doc /dev/null || exit 1; \
 	done
 	@echo "documents read without warnings"
@@ -42,7 +45,7 @@ signoff-ci:
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist and the early
 # sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci ci-flow equiv early
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci eco-bench ci-flow equiv early
 
 ci:
 	@passed=0; failed=0; \
@@ -54,14 +57,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off, outside CI: the block rebuilt from nothing to GDS. The
-# sign-off command runs every check in both modes at every corner, and the
+# The whole sign-off of release 3.1, outside CI: the 3.0 layout rebuilt from
+# nothing to GDS and the ECO applied to it. The sign-off command runs every
+# check in both modes at every corner on the ECO's configuration, and the
 # project's own checks judge what it does not. Every step runs even when an
 # earlier one fails, except that nothing runs without a layout.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad reset-x-sim reset-x-sim-bad reset-x-sim-rtl check-placed check-final \
-              clock-report clock-report-bad clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad
+OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
+              reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
+              clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad
+ECO_OWN_CHECKS := sram-models sram-models-bad eco-scan-sim eco-scan-sim-bad eco-scan-sim-spare-bad eco-reset-x-sim \
+              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs check-placed flow-checks-bad check-final-eco \
+              check-final-eco-bad eco-clock-report clock-report-bad eco-clock-report-macro-bad eco-changed-paths \
+              eco-current-density eco-current-density-bad eco-density eco-density-bad eco-check-lef check-lef-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -74,8 +83,8 @@ signoff-run:
 # The kit's density rules run in a configuration of their own beside the
 # main one, since rules listed in signoff/pending fail there. The step passes
 # when its DRC fails on nothing but those.
-DENSITY_CONFIG := signoff/saic_eq_density.toml
-DENSITY_OUT := build/signoff/saic_eq_density
+DENSITY_CONFIG ?= signoff/saic_eq_density.toml
+DENSITY_OUT ?= build/signoff/saic_eq_density
 
 signoff-density:
 	@mkdir -p $(dir $(DENSITY_OUT))
@@ -86,7 +95,25 @@ signoff-density:
 	echo "$${verdict:-no verdict, see $(DENSITY_OUT).log}"; \
 	grep -qE '^(OPEN|PASS) +drc ' $(DENSITY_OUT).log && ! grep -qE '^(FAIL|ERROR) ' $(DENSITY_OUT).log
 
+ECO_DENSITY_ARGS := DENSITY_CONFIG=signoff/saic_eq_eco_density.toml DENSITY_OUT=build/signoff/saic_eq_eco_density
+
 signoff:
+	rm -rf build/synth build/flow build/equiv build/sims build/eco
+	$(MAKE) --no-print-directory layout layout-picture power-sources
+	$(MAKE) --no-print-directory eco-src eco-synth eco-layout eco-picture
+	@passed=0; failed=0; \
+	for step in signoff-run signoff-density eco-views $(ECO_OWN_CHECKS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	        $(ECO_DENSITY_ARGS); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The 3.0 layout alone on the 3.0 configuration, as release 3.0 was signed off
+.PHONY: signoff-3p0
+signoff-3p0:
 	rm -rf build/synth build/flow build/equiv build/sims
 	$(MAKE) --no-print-directory layout layout-picture power-sources slot-reference
 	@passed=0; failed=0; \
