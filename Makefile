@@ -68,7 +68,7 @@ OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-b
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad
 ECO_OWN_CHECKS := sram-models sram-models-bad eco-scan-sim eco-scan-sim-bad eco-scan-sim-spare-bad eco-reset-x-sim \
-              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs check-placed flow-checks-bad check-final-eco \
+              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs eco-equiv eco-equiv-bad check-placed flow-checks-bad check-final-eco \
               check-final-eco-bad eco-clock-report clock-report-bad eco-clock-report-macro-bad eco-changed-paths \
               eco-current-density eco-current-density-bad eco-density eco-density-bad eco-check-lef check-lef-bad
 

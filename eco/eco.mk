@@ -179,3 +179,32 @@ eco-current-density eco-current-density-bad eco-density eco-density-bad: $(ECO_F
 
 eco-check-lef: $(ECO_FLOW)/final.def
 	$(MAKE) --no-print-directory check-lef $(ECO_CHECK_ARGS) VIEWS_DIR=$(ECO_VIEWS)
+
+# Equivalence by the project's own proof, as for 3.0: the 3.1 copy's RTL to
+# its synthesized netlist, and that netlist to the ECO'd layout's, register
+# by register
+.PHONY: eco-equiv
+eco-equiv: $(ECO_NETLIST) $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory -f flow/flow.mk equiv DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQUIV_DIR=$(ECO_BUILD)/equiv LOG_DIR=$(ECO_FLOW)/logs PLACED_NETLIST=$(ECO_FLOW)/final.v EQUIV_NAME=eco_final
+
+# A copy of the ECO'd netlist with one gate changed in the input cone of a
+# boundary multiplier register must fail the layout step with a difference,
+# not with no answer
+ECO_EQUIV_BAD := $(ECO_BUILD)/bad_cases/equiv
+ECO_EQUIV_BAD_REGISTER := u_eq_solver.u_boundary.m3_product[25]
+
+.PHONY: eco-equiv-bad
+eco-equiv-bad: $(ECO_NETLIST) $(ECO_FLOW)/final.def
+	@rm -rf $(ECO_EQUIV_BAD) && mkdir -p $(ECO_EQUIV_BAD)
+	python3 tests/cases/cone_mutant.py $(ECO_FLOW)/final.v $(ECO_EQUIV_BAD)/final.v --register '$(ECO_EQUIV_BAD_REGISTER)'
+	@log=$(ECO_FLOW)/logs/equiv_eco_bad.log; rm -f $$log; \
+	if $(MAKE) --no-print-directory -f flow/flow.mk equiv DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQUIV_DIR=$(ECO_BUILD)/equiv LOG_DIR=$(ECO_FLOW)/logs PLACED_NETLIST=$(ECO_EQUIV_BAD)/final.v EQUIV_NAME=eco_bad \
+	    > $(ECO_EQUIV_BAD)/make.log 2>&1; then \
+	    echo "equivalence passed a changed gate"; exit 1; \
+	elif ! grep -h "Verdict:" $$log | tail -n 1 | grep -q "(exit 1)"; then \
+	    echo "equivalence did not find the difference"; tail -n 20 $(ECO_EQUIV_BAD)/make.log; exit 1; \
+	else \
+	    grep -h "Verdict:" $$log | tail -n 1 | sed "s/^.*Verdict: //" | cut -c1-200; \
+	fi
