@@ -298,8 +298,10 @@ resized or moved, and ports, pins, pin order, outline and clock tree stay
 those of 3.0. The sign-off command's ``frozen`` check of the ECO's own
 configuration holds them against the routed 3.0 layout.
 
-Release 3.1 changes the masks of Via1, Metal2, Via2 and Metal3, and Metal1
-where the router used it; the final list is in the ECO record. The base
+Release 3.1 changes the masks of Metal1, Via1, Metal2, Via2 and Metal3
+(record ECO of release 3.1). Metal1 changes because each new pin connection
+lands a Via1 whose Metal1 pad is drawn on that mask, and four short Metal1
+segments join the reset nets. The base
 layers and every layer from Via3 up are those of 3.0, with their wires,
 vias and fill. The chip must time the three ready outputs again with the
 timing models of 3.1, since they now also depend on the AXI reset.
@@ -493,7 +495,11 @@ file                        contents                   mode    corner           
                             format
 ==========================  =========================  ======  ======================  =====================
 
-``make views`` makes them from the 3.0 layout. The GDS holds the block's
+``make views`` makes them from the 3.0 layout, and ``make eco-views``
+makes the same files from the 3.1 layout into ``build/eco/views/``, which
+``make signoff`` runs. Release 3.1 is not signed off (the README's open
+items), so a chip that takes its views takes them with that item open. The
+GDS holds the block's
 fill on each metal layer's fill datatype and the L outline on prBoundary,
 and the netlist holds the spare cells. The timing models have the ports of
 2.0 and 2.1.

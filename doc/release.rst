@@ -5,6 +5,51 @@ Each release is named by its commit. To build one, check out its commit
 and run ``make signoff`` there (``git checkout COMMIT``, then ``make
 signoff``).
 
+Release 3.1
+-----------
+
+Release 3.1 takes the routed 3.0 layout and gates the three AXI4-Lite
+readies with the synchronized AXI reset, so that a request held across an
+AXI reset is taken after it and answered (design review G1). The change is
+a metal-only ECO on three spare cells: no cell is added, removed, resized
+or moved, and the new wiring runs on Metal1 to Metal3. It is the design of
+commit ``1c1718e``. It is not signed off: the sign-off command's ``equiv``
+leaves 12 registers of the boundary multiplier undecided against the
+resynthesized 3.1 netlist, which stands in ``signoff/pending`` with a
+``tool:`` reason, and the project's own proof ``make eco-equiv`` stands in.
+Release 3.0 stays the signed-off release.
+
+Contents
+~~~~~~~~
+
+* ``eco/rtl.patch``, the readies ANDed with the synchronized AXI reset, and
+  ``eco/tb.patch``, which adds the runs ``axil_reset_hold`` and
+  ``irq_clear`` (``axil_port`` in the bench list); ``rtl/``, ``tb/`` and
+  the flow are those of 3.0.
+* The ECO on the routed 3.0 database (``eco/eco.tcl``, ``eco/route.tcl``,
+  ``eco/splice_def.py``, ``eco/final.tcl``) and its configuration
+  ``signoff/saic_eq_eco.toml`` with a ``frozen`` table against the routed
+  3.0 layout, and ``signoff/saic_eq_eco_density.toml``.
+* The floorplan check's spare rule with the ECO script's list, and bad
+  cases of the constraint check and the scan chain tracer.
+* Review findings G1 to G5 and H1 to H4; the specification, interface and
+  integration notes with the edges of an AXI reset and G2 to G5 corrected.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on ``1c1718e``, from a clean
+checkout and an empty build folder, rebuilt the 3.0 layout from the
+committed files (its final DEF equal to the 3.0 record's), synthesized the
+3.1 copy, ran the ECO and every check of the sign-off command on the ECO
+configuration in both modes at the slow, typical and fast corners
+(``SIGNOFF OPEN``: 29 checks passed, DRC with the deck's main and extra
+rules on the GDS with fill; ``equiv`` open on its pending row), ran the
+kit's density rules on the 3.1 GDS (open on the rules of
+``signoff/pending`` alone) and every own check with its bad case, which
+passed. No run with the release bars was made, since an open item fails
+them (record ECO of release 3.1, in ``runs/``).
+
 Release 3.0
 -----------
 

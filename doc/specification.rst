@@ -1043,7 +1043,8 @@ The sample stream pins lie on the west edge just below the sample buffers
 (Metal3). Every other pin lies on the south edge (Metal2), between the
 cross-correlation store and the soft store, with the clock and reset pins
 near the middle. No pin lies on the north edge, the east edge or the notch.
-Signals use Metal2 to Metal5, with Metal1 inside the cells.
+Signals use Metal2 to Metal5, with Metal1 inside the cells. The 3.1 ECO
+adds four short Metal1 segments on the reset nets that it taps.
 
 The power grid has Metal1 rails along the rows (0.44 um), TopMetal1 straps
 of 4 um every 75.6 um for each net over the whole L but the notch, and

@@ -90,3 +90,15 @@ database with its fill:
 
 The GDS is then streamed as for 3.0. ``build/eco/flow/reports/eco_edits.rpt``
 lists every edit and ``eco.rpt`` the wiring of each rerouted net.
+
+Equivalence
+-----------
+
+The sign-off command's ``equiv`` compares the ECO'd netlist with the
+synthesized 3.1 copy. Synthesis of the whole block does not repeat the 3.0
+structure after the change, and the boundary multiplier comes out built
+anew, so the command leaves 12 of its registers undecided
+(``signoff/pending``). ``make eco-equiv`` runs the project's two-step proof
+on the 3.1 copy instead, and ``make eco-equiv-bad`` changes one gate in the
+cone of ``m3_product[25]`` in a copy of the ECO'd netlist, which must fail
+with a difference.
