@@ -45,6 +45,12 @@ the ECO configuration and both set a name. The shared settings moved to
 then ran on the same GDS, open on the seven rows alone. Every own check of
 that run passed.
 
+``make signoff-3p0`` on ``1d0080a``, from a clean checkout, rebuilt the 3.0
+layout and signed it off alone on ``signoff/saic_eq.toml``: ``SIGNOFF
+PASS`` with 31 checks, the record check against the 3.0 rows among them,
+and 23 of 23 steps, the new bad cases ``scan-sim-spare-bad`` and
+``flow-checks-bad`` included.
+
 Equivalence
 -----------
 
