@@ -43,9 +43,9 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The CI run: model, units, sign-off's source checks, the flow through
-# placement with its checks, equivalence of the placed netlist and the early
-# sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci eco-bench ci-flow equiv early
+# placement with its checks, equivalence of the placed netlist with its bad
+# case in reset, and the early sign-off of the placed design
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci eco-bench ci-flow equiv equiv-reset-bad early
 
 ci:
 	@passed=0; failed=0; \
@@ -68,7 +68,8 @@ OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-b
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad
 ECO_OWN_CHECKS := sram-models sram-models-bad eco-scan-sim eco-scan-sim-bad eco-scan-sim-spare-bad eco-reset-x-sim \
-              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs eco-equiv eco-equiv-bad check-placed flow-checks-bad check-final-eco \
+              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs eco-equiv eco-equiv-bad eco-equiv-3p0-bad \
+              eco-equiv-reset-bad check-placed flow-checks-bad check-final-eco \
               check-final-eco-bad eco-clock-report clock-report-bad eco-clock-report-macro-bad eco-changed-paths \
               eco-current-density eco-current-density-bad eco-density eco-density-bad eco-check-lef check-lef-bad
 

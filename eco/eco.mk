@@ -45,17 +45,34 @@ $(ECO_BASE_SRC)/design.json: $(ECO_BASE_SRC)/inputs.sha
 
 eco-src-3p0: $(ECO_BASE_SRC)/design.json
 
-# Synthesis of the 3.1 copy, with the block's script and settings
+# Synthesis of the 3.1 copy, with the block's script and settings, building
+# its operators as the 3.0 synthesis built them (ECO record of release 3.1,
+# section Equivalence). First the 3.0 synthesis again with the record of its
+# choices: its netlist must equal the flow's byte for byte, so the record is
+# that of the 3.0 netlist, which the ECO'd layout keeps.
+ECO_CHOICES_DIR := $(ECO_BUILD)/choices_3p0
+ECO_CHOICES := $(ECO_CHOICES_DIR)/choices.txt
+
+$(ECO_CHOICES_DIR)/inputs.sha: $(SYNTH_DIR)/inputs.sha FORCE
+	@mkdir -p $(ECO_CHOICES_DIR)
+	@$(STAMP) $@ $(SYNTH_DIR)/inputs.sha tools/synth.tcl tools/synth_choices.tcl
+
+$(ECO_CHOICES): $(ECO_CHOICES_DIR)/inputs.sha | $(NETLIST)
+	$(call logged,$(ECO_BUILD)/logs/synth_choices.log,$(call synth_choices,$(SYNTH_DIR)/design.tcl,$(ECO_CHOICES_DIR)))
+	@cmp $(ECO_CHOICES_DIR)/$(DESIGN_TOP).v $(NETLIST) || { echo "the recorded synthesis differs from the flow's"; exit 1; }
+	@echo "choices of the 3.0 synthesis: $$(grep -vc '^#' $@) lines, netlist equal to $(NETLIST)"
+
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/design.json FORCE
-	@$(STAMP) $@ --design $(ECO_SRC)/design.json tools/synth.tcl $(SDC_FUNC) $(FLOW_DIR)/design_tcl.py \
-	    --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)"
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/design.json $(ECO_CHOICES) FORCE
+	@$(STAMP) $@ --design $(ECO_SRC)/design.json tools/synth.tcl tools/synth_like.tcl $(ECO_CHOICES) $(SDC_FUNC) \
+	    $(FLOW_DIR)/design_tcl.py --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)"
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	python3 $(FLOW_DIR)/design_tcl.py $(ECO_SRC)/design.json $(ECO_SYNTH_DIR)/design.tcl
-	$(call logged,$(ECO_BUILD)/logs/synth.log,$(call synth_netlist,$(ECO_SYNTH_DIR)/design.tcl,$(ECO_SYNTH_DIR)))
+	$(call logged,$(ECO_BUILD)/logs/synth.log,$(call synth_like,$(ECO_SYNTH_DIR)/design.tcl,$(ECO_SYNTH_DIR),$(ECO_CHOICES)))
+	@grep -h 'FLOW-063' $(ECO_BUILD)/logs/synth.log
 	@cat $(ECO_SYNTH_DIR)/results.txt
 
 eco-synth: $(ECO_NETLIST)
@@ -184,9 +201,11 @@ eco-check-lef: $(ECO_FLOW)/final.def
 # its synthesized netlist, and that netlist to the ECO'd layout's, register
 # by register
 .PHONY: eco-equiv
+ECO_EQUIV_VARS = DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_BUILT=1 EQUIV_CHOICES=$(ECO_CHOICES) \
+    EQUIV_DIR=$(ECO_BUILD)/equiv LOG_DIR=$(ECO_FLOW)/logs
+
 eco-equiv: $(ECO_NETLIST) $(ECO_FLOW)/final.def
-	$(MAKE) --no-print-directory -f flow/flow.mk equiv DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    EQUIV_DIR=$(ECO_BUILD)/equiv LOG_DIR=$(ECO_FLOW)/logs PLACED_NETLIST=$(ECO_FLOW)/final.v EQUIV_NAME=eco_final
+	$(MAKE) --no-print-directory -f flow/flow.mk equiv $(ECO_EQUIV_VARS) PLACED_NETLIST=$(ECO_FLOW)/final.v EQUIV_NAME=eco_final
 
 # A copy of the ECO'd netlist with one gate changed in the input cone of a
 # boundary multiplier register must fail the layout step with a difference,
@@ -194,17 +213,28 @@ eco-equiv: $(ECO_NETLIST) $(ECO_FLOW)/final.def
 ECO_EQUIV_BAD := $(ECO_BUILD)/bad_cases/equiv
 ECO_EQUIV_BAD_REGISTER := u_eq_solver.u_boundary.m3_product[25]
 
-.PHONY: eco-equiv-bad
+.PHONY: eco-equiv-bad eco-equiv-3p0-bad eco-equiv-reset-bad
 eco-equiv-bad: $(ECO_NETLIST) $(ECO_FLOW)/final.def
 	@rm -rf $(ECO_EQUIV_BAD) && mkdir -p $(ECO_EQUIV_BAD)
 	python3 tests/cases/cone_mutant.py $(ECO_FLOW)/final.v $(ECO_EQUIV_BAD)/final.v --register '$(ECO_EQUIV_BAD_REGISTER)'
 	@log=$(ECO_FLOW)/logs/equiv_eco_bad.log; rm -f $$log; \
-	if $(MAKE) --no-print-directory -f flow/flow.mk equiv DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    EQUIV_DIR=$(ECO_BUILD)/equiv LOG_DIR=$(ECO_FLOW)/logs PLACED_NETLIST=$(ECO_EQUIV_BAD)/final.v EQUIV_NAME=eco_bad \
-	    > $(ECO_EQUIV_BAD)/make.log 2>&1; then \
+	if $(MAKE) --no-print-directory -f flow/flow.mk equiv $(ECO_EQUIV_VARS) PLACED_NETLIST=$(ECO_EQUIV_BAD)/final.v \
+	    EQUIV_NAME=eco_bad > $(ECO_EQUIV_BAD)/make.log 2>&1; then \
 	    echo "equivalence passed a changed gate"; exit 1; \
 	elif ! grep -h "Verdict:" $$log | tail -n 1 | grep -q "(exit 1)"; then \
 	    echo "equivalence did not find the difference"; tail -n 20 $(ECO_EQUIV_BAD)/make.log; exit 1; \
 	else \
 	    grep -h "Verdict:" $$log | tail -n 1 | sed "s/^.*Verdict: //" | cut -c1-200; \
 	fi
+
+# The routed 3.0 netlist, whose readies are ungated, against the 3.1
+# synthesis: the layout step must differ at the three readies and nowhere
+# else, which it can only see in states in which the AXI reset is asserted
+eco-equiv-3p0-bad: $(ECO_NETLIST) $(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory -f flow/flow.mk equiv-layout-bad $(ECO_EQUIV_VARS) EQUIV_BAD_NAME=eco_3p0_bad \
+	    EQUIV_BAD_NETLIST=$(FLOW_BUILD)/final.v EQUIV_BAD_POINTS="s_axil_arready s_axil_awready s_axil_wready"
+
+# The ECO'd netlist with the synchronous reset of the write ready cut
+eco-equiv-reset-bad: $(ECO_NETLIST) $(ECO_FLOW)/final.def
+	$(MAKE) --no-print-directory -f flow/flow.mk equiv-reset-bad $(ECO_EQUIV_VARS) PLACED_NETLIST=$(ECO_FLOW)/final.v \
+	    EQUIV_RESET_NAME=eco_reset_bad

@@ -51,10 +51,13 @@ logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo
 
 .PHONY: synth synth-units outline outline-freeze floorplan place layout-picture ci-flow check-placed check-placed-bad flow-checks
 .PHONY: cts route eco gds layout clock-report clock-report-bad check-final power-sources views
-.PHONY: equiv equiv-synth early
+.PHONY: equiv equiv-synth equiv-reset-bad equiv-layout-bad early
 FORCE:
 
 # Synthesis
+# SYNTH_BUILT=1 names a netlist that another makefile built by other rules
+# (the ECO's synthesis), which these rules must then not build again.
+ifeq ($(SYNTH_BUILT),)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ --design $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) $(FLOW_DIR)/design_tcl.py \
 	    --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)"
@@ -63,6 +66,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 $(FLOW_DIR)/design_tcl.py $(DESIGN_JSON) $(SYNTH_DIR)/design.tcl
 	$(call logged,$(LOG_DIR)/synth.log,$(call synth_netlist,$(SYNTH_DIR)/design.tcl,$(SYNTH_DIR)))
 	@cat $(SYNTH_DIR)/results.txt
+endif
 
 synth: $(NETLIST)
 
@@ -262,8 +266,14 @@ $(EQUIV_DIR)/design.tcl: $(SYNTH_DIR)/inputs.sha
 $(EQUIV_DIR)/reference/$(DESIGN_TOP).v: $(EQUIV_DIR)/design.tcl tools/equiv_ref.tcl
 	$(call logged,$(LOG_DIR)/equiv_reference.log,$(call equiv_reference,$<,$@,$(LAYOUT_PORTS)))
 
-$(EQUIV_DIR)/synth/hints/hints.lec: $(EQUIV_DIR)/design.tcl tools/equiv_hints.tcl
-	$(call logged,$(LOG_DIR)/equiv_hints.log,$(call equiv_hints,$<,$(EQUIV_DIR)/synth))
+# The hints belong to the netlist only if their synthesis wrote it byte for
+# byte. EQUIV_CHOICES names the record of choices that the netlist was built
+# by, if any.
+EQUIV_CHOICES ?=
+
+$(EQUIV_DIR)/synth/hints/hints.lec: $(EQUIV_DIR)/design.tcl tools/equiv_hints.tcl $(EQUIV_CHOICES) $(NETLIST)
+	$(call logged,$(LOG_DIR)/equiv_hints.log,$(call equiv_hints,$<,$(EQUIV_DIR)/synth,$(EQUIV_CHOICES)))
+	@cmp $(EQUIV_DIR)/synth/$(DESIGN_TOP).v $(NETLIST) || { rm -f $@; echo "the hints' synthesis differs from $(NETLIST)"; exit 1; }
 
 EQUIV_INPUTS := $(EQUIV_DIR)/reference/$(DESIGN_TOP).v $(EQUIV_DIR)/synth/hints/hints.lec
 
@@ -285,6 +295,44 @@ equiv-synth: $(EQUIV_INPUTS) $(NETLIST)
 # minutes, where the two steps take under a minute.
 equiv: equiv-synth $(PLACED_NETLIST)
 	$(call prove,layout,$(EQUIV_NAME),synthesized/$(DESIGN_TOP).v,$(PLACED_NETLIST))
+
+# $(call prove_bad,NAME,NETLIST,POINTS): the layout step on a bad netlist
+# must end NOT-EQUIVALENT with differences at POINTS and nowhere else
+define prove_bad
+@mkdir -p $(EQUIV_DIR)/$(1) $(LOG_DIR)
+$(DROP_PORTS) $(2) $(EQUIV_DIR)/$(1)/$(DESIGN_TOP).v
+@$(call equiv_job,layout,$(EQUIV_DIR)/$(1).yaml,synthesized/$(DESIGN_TOP).v,$(1)/$(DESIGN_TOP).v,$(1).json,synth/hints)
+@log=$(LOG_DIR)/equiv_$(1).log; rm -f $$log; \
+if ( $(call equiv_check,$(EQUIV_DIR)/$(1).yaml) ) > $$log 2>&1; then \
+    echo "$(1): the layout step passed a bad netlist"; exit 1; fi; \
+verdict=$$($(call equiv_verdict,$$log)); \
+found=$$($(call equiv_differences,$$log) | sort | tr '\n' ' '); \
+expected=$$(printf '%s\n' $(foreach point,$(3),'$(point)') | sort | tr '\n' ' '); \
+echo "$(1): $${verdict:-no verdict, see $$log}" | cut -c1-160; \
+echo "$(1): differences at $$found"; \
+case "$$verdict" in *"(exit 1)"*) ;; *) echo "$(1): no difference was found"; exit 1 ;; esac; \
+test "$$found" = "$$expected" || { echo "$(1): expected differences at $$expected"; exit 1; }
+endef
+
+# Bad case of the layout step in reset: a copy of the placed netlist in
+# which the synchronous reset of the AXI4-Lite write ready no longer reaches
+# its data pin must differ at that register alone
+EQUIV_RESET_REGISTER := u_axil_regs.write_ready$$
+EQUIV_RESET_DRIVER := u_axi_reset.u_bypass
+EQUIV_RESET_POINTS := u_axil_regs.write_ready$$_SDFF_PP0_:data
+EQUIV_RESET_NAME ?= reset_bad
+
+equiv-reset-bad: equiv-synth $(PLACED_NETLIST)
+	@mkdir -p $(EQUIV_DIR)/bad_netlists
+	python3 tests/cases/cut_sync_reset.py $(PLACED_NETLIST) $(EQUIV_DIR)/bad_netlists/$(EQUIV_RESET_NAME).v \
+	    --register '$(EQUIV_RESET_REGISTER)' --reset-driver $(EQUIV_RESET_DRIVER) --inactive 1
+	$(call prove_bad,$(EQUIV_RESET_NAME),$(EQUIV_DIR)/bad_netlists/$(EQUIV_RESET_NAME).v,$(EQUIV_RESET_POINTS))
+
+# Any other bad netlist: EQUIV_BAD_NETLIST must differ at EQUIV_BAD_POINTS alone
+equiv-layout-bad: equiv-synth
+	@test -n "$(EQUIV_BAD_NETLIST)" -a -n "$(EQUIV_BAD_NAME)" -a -n "$(EQUIV_BAD_POINTS)" \
+	    || { echo "equiv-layout-bad needs EQUIV_BAD_NETLIST, EQUIV_BAD_NAME and EQUIV_BAD_POINTS"; exit 1; }
+	$(call prove_bad,$(EQUIV_BAD_NAME),$(EQUIV_BAD_NETLIST),$(EQUIV_BAD_POINTS))
 
 # Early sign-off of the placed design
 # Constraints and taps only, so SIGNOFF PARTIAL is the best verdict there is.
