@@ -307,6 +307,15 @@ check-lef-bad``). It draws them for the outline in use, from the flow's
 settings and outline file, into the build folder, so that they follow the
 outline when it changes. Each names in its first line the check that must
 fail on it.
+
+Three scripts write bad copies of a netlist or a layout into the build
+folder, for bad cases of the equivalence and floorplan checks:
+``cone_mutant.py`` turns one gate in a register's input cone into another
+function (``eco-equiv-bad``), ``cut_sync_reset.py`` ties the reset input of
+the first gate on a register's data path that the synchronized reset
+reaches to its inactive value (``equiv-reset-bad``,
+``eco-equiv-reset-bad``), and ``spare_on_logic.py`` puts an unlisted spare
+cell's input on a logic net (``check-final-eco-bad``).
 """
 
 
