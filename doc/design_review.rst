@@ -11,7 +11,9 @@ with an F from the review of release 3.0 (spare cells, fill and density,
 and the clock tree). Findings with a G came from a review of the released
 3.0 block against its interface, and findings with an H from the review of
 the release 3.1 change, which gates the AXI4-Lite readies in reset as a
-metal-only ECO. The last
+metal-only ECO. Findings with an I came from a review of release 3.1 as
+it first landed, and findings with a J from the review of the plan for
+its sign-off. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -209,6 +211,41 @@ yet on the integrated design, the README's list of open items says so.
      - a clearing write taken at edge W makes ``irq`` fall at W + 1, but a master that holds ``bready`` low for k cycles completes the response at W + 1 + k, and an event at W wins over the clear and keeps ``irq`` at 1, so the planned statement that ``irq`` falls at the edge at which the clearing write's response completes fails in both cases
      - ``irq`` is registered and follows ``IRQ_STATUS & IRQ_ENABLE`` one edge later, so it falls one edge after a clearing write is taken unless an event arrives at that edge
      - testbench run ``irq_clear``, which clears an interrupt with ``bready`` held low and with an event at the clearing edge
+   * - I1
+     - high
+     - the ECO changes three gates at the AXI4-Lite readies, yet the resynthesized 3.1 copy came out with 45,636 cells against 3.0's 45,237 and built the boundary multiplier anew, so the sign-off command's ``equiv`` left ``m3_product[19]`` to ``[30]`` undecided, and its ``tool:`` row stood after one attempt, with the cause of the 399 cells not looked into
+     - cause: the gating adds paths from ``axi_rst_n`` through the test-mode bypass of the AXI reset synchronizer to the three readies, which the synthesis estimate takes as the block's latest paths (a miss of 0.41 ns, where 3.0's latest, ``core_rst_n`` to ``s_axis_tready``, missed by 0.59 ns); with other latest paths and another miss the timing-driven build draws the gates anew across the block. Three recorded attempts: the plain synthesis (12 undecided), the same with a proof budget twice as long (12 undecided, ended by the SAT step's conflict limit, not by time), and a synthesis of the 3.1 copy that builds its operators as the 3.0 synthesis built them, from the record of the 3.0 run's choices (``equiv`` passes, 6 of 6 items). The third is ``files.synth`` and the ``tool:`` row is gone
+     - sign-off ``equiv`` of the ECO configuration in each attempt and in the record and release runs (ECO record of release 3.1, section Equivalence)
+   * - I2
+     - high
+     - the own proof's layout step was recorded as answering EQUIVALENT for the ungated 3.0 netlist against the 3.1 synthesis, so it and CI's equivalence, which runs the same step, might never reach a state in reset
+     - cause looked for and not reproduced: the layout step pairs registers and starts them from any state, the reset synchronizer's flops included, so it does reach states in reset. Run as committed, it ends NOT-EQUIVALENT at the three readies alone for the 3.0 netlist, also with ``axi_rst_n`` held at 1, and the RTL step likewise; the recorded answer came from a job that was not kept, and the only job found that answers EQUIVALENT compares the 3.0 netlist with the 3.0 synthesis. No setting changes; bad cases through the layout step now guard the step and its inputs
+     - ``eco-equiv-3p0-bad`` (differences at the three readies and nowhere else), ``eco-equiv-reset-bad`` and CI's ``equiv-reset-bad`` (a placed or ECO'd netlist with the write ready's synchronous reset cut differs at that register alone)
+   * - I3
+     - medium
+     - the sign-off command's ``frozen`` check counts 12 rerouted nets, the ECO touches eleven (ten routed, one trimmed), and the record's count of the checked nets made thirteen; a net changed by the splice or the fill removal that the change does not need would be a moved wire on a kept mask
+     - the twelfth is the fill: the 48 fill shapes taken out of Metal2 and Metal3 beside the new wires count as one more net. A copy of the ECO'd DEF with the 3.0 fill put back gives 11. The change needs that removal, since every removed shape lies within the fill rules' spacing of a new wire; no net's wiring was restored. The record's count is corrected (eight 3.0 nets and three new ones besides the fill)
+     - ``frozen`` figure ``nets_rerouted`` against the record's list, and the goal of J4
+   * - J1
+     - high
+     - a 3.0 netlist with gates patched in as ``files.synth`` would share its edit with the layout ECO and move the multiplier's proof out of the sign-off command
+     - ``files.synth`` is a synthesis of the 3.1 copy by the block's script and settings; the third attempt of I1 adds only the record of the 3.0 run's operator choices, which shapes how operators are built and cannot change what they compute
+     - sign-off ``equiv`` and ``rtl`` of the ECO configuration; ``eco-equiv``, whose RTL step proves that netlist against the 3.1 RTL
+   * - J2
+     - medium
+     - a bad case through the RTL step could fail at once while the layout step, the one recorded as blind, still passed an ungated netlist
+     - both bad cases run the layout step and require NOT-EQUIVALENT with differences at the named points and nowhere else
+     - ``eco-equiv-3p0-bad`` and ``eco-equiv-reset-bad`` in ``make signoff``; ``equiv-reset-bad`` in CI (the 3.0 netlist against the 3.1 synthesis needs the 3.1 synthesis, which CI does not build in its time)
+   * - J3
+     - medium
+     - a patched reference has no synthesis whose hints fit it
+     - no patched reference is used (J1). The hints of the own proof come from a synthesis with the same record of choices, and the flow now fails when the hints' netlist differs from the netlist under proof; without the record it differs and fails
+     - byte comparison in the hints step of ``equiv`` and ``eco-equiv``
+   * - J4
+     - low
+     - nothing bounded ``nets_rerouted``, so a rebuild that moved an untouched Metal2 wire would pass every kept item
+     - a goal holds ``nets_rerouted`` at 12 (at least 12 and at most 12) in the ECO configuration
+     - sign-off ``goals`` of the ECO configuration
 
 E0 and E1 in G1 and H1 are the first two ``axi_clk`` edges of an AXI
 reset, and Er is the edge at which its synchronized reset is released

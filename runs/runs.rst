@@ -63,6 +63,7 @@ release 2.1, make signoff on a4951c5      sign-off    +0.251     0         +0.10
 release 3.0, make signoff on bd25c70      sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 3.1 ECO, make signoff on 73654f5          sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 3.1 ECO, clean checkout of 1c1718e        sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
+3.1 record, clean checkout of 7ce7efd     sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -103,7 +104,8 @@ Worst setup paths of release 3.0         2.1 layout, first rebuild, record layou
 Sign-off of release 3.0                  integrated run, make signoff on e422c91 and
                                          the release run
 ECO of release 3.1                       trial on the AND2, make signoff on 73654f5,
-                                         and on 1c1718e from a clean checkout
+                                         on 1c1718e and 7ce7efd from clean
+                                         checkouts; three attempts at equiv
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
@@ -111,4 +113,5 @@ the runs of ``make signoff`` above, and holds the main figures that later
 runs are held to within 2%: the rows of ``saic_eq`` for 3.0, written by
 the record run on ``e422c91`` in place of the 2.0 rows, and those of
 ``saic_eq-eco`` for 3.1, written by the run on ``1c1718e`` from a clean
-checkout in place of the 2.1 rows.
+checkout in place of the 2.1 rows, and written again by the record run on
+``7ce7efd``, which changed ``synth_cells`` alone (45,636 to 45,545).

@@ -24,6 +24,6 @@ saic_eq-eco,max_delays_ns,3.5
 saic_eq-eco,period_ns,6.993
 saic_eq-eco,power_mw,38.2029
 saic_eq-eco,setup_slack_ns,0.343494
-saic_eq-eco,synth_cells,45636
+saic_eq-eco,synth_cells,45545
 saic_eq-eco,timed_endpoints,42977
 saic_eq-eco,wire_length_um,3.03046e+06
