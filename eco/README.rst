@@ -95,10 +95,18 @@ Equivalence
 -----------
 
 The sign-off command's ``equiv`` compares the ECO'd netlist with the
-synthesized 3.1 copy. Synthesis of the whole block does not repeat the 3.0
-structure after the change, and the boundary multiplier comes out built
-anew, so the command leaves 12 of its registers undecided
-(``signoff/pending``). ``make eco-equiv`` runs the project's two-step proof
-on the 3.1 copy instead, and ``make eco-equiv-bad`` changes one gate in the
-cone of ``m3_product[25]`` in a copy of the ECO'd netlist, which must fail
-with a difference.
+synthesized 3.1 copy. A plain synthesis of the whole block does not repeat
+the 3.0 structure after the change: the gated readies become its latest
+paths, it draws the gates anew, and the command then leaves 12 registers
+of the boundary multiplier undecided. ``make eco-synth`` therefore first
+synthesizes the 3.0 RTL again with a record of how its operators were
+built (its netlist must equal the flow's byte for byte) and then
+synthesizes the 3.1 copy with the block's script and settings and that
+record, so its operators are built as in 3.0 and ``equiv`` proves every
+register. ``make eco-equiv`` runs the project's two-step proof on the 3.1
+copy beside it. Its bad cases run the layout step: ``eco-equiv-bad``
+changes one gate in the cone of ``m3_product[25]`` in a copy of the ECO'd
+netlist, ``eco-equiv-3p0-bad`` gives it the routed 3.0 netlist, which must
+differ at the three readies and nowhere else, and ``eco-equiv-reset-bad``
+cuts the write ready's synchronous reset in a copy, which must differ at
+that register alone.

@@ -4,46 +4,70 @@ ECO of release 3.1
 Release 3.1 gates the three AXI4-Lite readies with the synchronized AXI
 reset (design review G1; specification, section Resets at the ports) as a
 metal-only ECO on the spare cells of the routed 3.0 layout (notes Release
-3.1 metal-only ECO, in ``eco/``). ``make signoff SIGNOFF_FLAGS=--record``
-ran on commit ``1c1718e`` from a clean checkout and an empty build folder:
-it rebuilt the 3.0 layout, whose final DEF equals the 3.0 record's byte for
-byte, synthesized the patched copy, ran the ECO, signed off on
-``signoff/saic_eq_eco.toml`` with eight jobs, ran the density
-configuration on the 3.1 GDS and the own checks on the ECO'd layout, in 68
-minutes (at low priority, with CI beside it for its first 16). Its ECO'd
-DEF and its figures in ``runs/signoff.csv`` equal those of the first such
-run, on ``73654f5`` in the working folder.
+3.1 metal-only ECO, in ``eco/``). ``make signoff SIGNOFF_FLAGS=--record`` ran on commit
+``7ce7efd`` from a clean checkout and an empty build folder: it rebuilt the
+3.0 layout, synthesized the 3.1 copy with the record of the 3.0 run's
+choices (section Equivalence) and ran the ECO. The 3.0 and the ECO'd final
+DEF equal, byte for byte, those of a build of the same files in the
+working folder (SHA-256 ``3244650646063ab0...`` and ``0b8aac522fe4a9de...``),
+and so does the 3.1 netlist (``80d3f8304543d9a8...``). It signed off on ``signoff/saic_eq_eco.toml`` with eight jobs, ran the density
+configuration on the 3.1 GDS and the own checks on the ECO'd layout.
 
 ::
 
-   PASS  lock  design  size  structure  placement  bench  antenna  grid
-   PASS  crossings  parasitics  electrical  slack  corners  frozen
-   PASS  exceptions  constrained  clocks  sdc  coverage  macros  power  lvs
-   PASS  routing  gatesim  rtl  ir  mutants  drc  goals
-   OPEN  equiv        5 of 6 items passed, 482 s
-           error registers: 12 of 8326 registers' next states are undecided:
-                 u_eq_solver.u_boundary.m3_product[19] ... and 7 more
-   SIGNOFF OPEN saic_eq-eco (not signed off): 29 passed; open: equiv
+   PASS  lock  design  size  structure  placement  antenna  grid  bench
+   PASS  equiv  parasitics  electrical  corners  slack  crossings  frozen
+   PASS  clocks  exceptions  constrained  sdc  macros  coverage  routing
+   PASS  power  gatesim  rtl  lvs  ir  mutants  drc  goals
+   PASS  equiv        6 of 6 items passed
+           pass registers: 8326 of 8326 registers' next states proved equal to the synthesised netlist
+   SIGNOFF PASS saic_eq-eco: 30 passed; not applicable: rebuilt, levels, faults, record
            pass cells_added: 0 (at most 0)   (removed, resized, moved: 0)
+           pass nets_rerouted/min: 12 (at least 12)
+           pass nets_rerouted/max: 12 (at most 12)
            pass setup/func/slow_1p08V_125C: 0.34349 ns
            pass hold/func/fast_1p32V_m40C: 0.10038 ns
            pass deck: ran 862 KLayout rules
            pass drop/VDD: 0.1285 % (at most 2)
-           pass synth_cells: 45636 (at most 46000)
+           pass synth_cells: 45545 (at most 46000)
 
-27 of the 28 steps of ``make signoff`` passed: the density configuration
-(open on the seven rows of ``signoff/pending`` alone), the views and every
-own check with its bad case, ``eco-new-runs``, ``eco-equiv`` and
-``eco-equiv-bad`` among them. The one step that failed is the sign-off run
-itself, whose verdict is OPEN, not PASS.
+All 30 steps of the run passed, in 67 minutes: the sign-off run, the
+density configuration on the 3.1 GDS (open on the seven rows of
+``signoff/pending`` alone, the same rules as before), the views and every
+own check with its bad case, ``eco-equiv`` with ``eco-equiv-bad``,
+``eco-equiv-3p0-bad`` and ``eco-equiv-reset-bad`` among them. The run
+rewrote one row of
+``runs/signoff.csv``: ``synth_cells`` of ``saic_eq-eco``, 45,636 to
+45,545; every other figure equals the earlier record's.
 
-The first run on ``73654f5`` gave ``SIGNOFF FAIL`` with the same
+Before and after the sign-off changes of 3.1:
+
+==============================  ===============================  ===============================
+item                            first landing, ``1c1718e``       record run, ``7ce7efd``
+==============================  ===============================  ===============================
+``files.synth``                 plain synthesis of the 3.1       synthesis of the 3.1 copy by
+                                copy, 45,636 cells               the 3.0 record, 45,545 cells
+sign-off ``equiv``              OPEN, 12 of 8,326 registers      PASS, 8,326 of 8,326
+                                undecided (``tool:`` row)
+sign-off verdict                SIGNOFF OPEN, 29 passed          SIGNOFF PASS, 30 passed
+``nets_rerouted``               12, one not accounted for        12: eleven nets and the fill,
+                                                                 held by a goal
+bad cases of the own proof's    one (a changed gate)             three, two of them in reset;
+layout step                                                      one more in CI
+ECO'd layout, other figures     (as the record run)              equal; ``runs/signoff.csv``
+                                                                 differs in ``synth_cells`` only
+==============================  ===============================  ===============================
+
+The earlier runs of 3.1 used the plain synthesis of the 3.1 copy.
+``make signoff --record`` on ``73654f5`` gave ``SIGNOFF FAIL`` with 12
 undecided registers, since ``signoff/pending`` had no row for them yet,
 and its density step could not start: the density configuration included
 the ECO configuration and both set a name. The shared settings moved to
-``signoff/saic_eq_eco_common.toml`` (``1c1718e``), and the density rules
-then ran on the same GDS, open on the seven rows alone. Every own check of
-that run passed.
+``signoff/saic_eq_eco_common.toml`` (``1c1718e``). ``make signoff
+SIGNOFF_FLAGS=--record`` on ``1c1718e`` from a clean checkout then gave
+``SIGNOFF OPEN``: 29 checks passed and ``equiv`` open on a ``tool:`` row
+for the 12 registers, in 68 minutes; 27 of its 28 steps passed, the
+sign-off step failing because its verdict was not PASS.
 
 ``make signoff-3p0`` on ``1d0080a``, from a clean checkout, rebuilt the 3.0
 layout and signed it off alone on ``signoff/saic_eq.toml``: ``SIGNOFF
@@ -54,25 +78,101 @@ and 23 of 23 steps, the new bad cases ``scan-sim-spare-bad`` and
 Equivalence
 -----------
 
-The 12 undecided registers are the outputs of the QR boundary's multiplier.
-The ECO'd netlist keeps that multiplier as the 3.0 synthesis built it.
-The 3.1 copy differs from 3.0 in three output gates, yet its synthesis
-comes out with 45,636 cells against 45,237, with other gate choices across
-the block, and the multiplier built anew, and the command's proof gives up
-on those cones. It is a limit of the command, so the item stands in
-``signoff/pending`` with a ``tool:`` reason. The project's own proof stands
-in (``make eco-equiv``, 2 minutes): the 3.1 RTL to its synthesized netlist
-(``EQUIVALENT``, registers free), and that netlist to the ECO'd netlist,
-strict, register by register (``EQUIVALENT``). Its bad case changes the
-``sg13g2_o21ai_1`` ``_59565_`` in the cone of ``m3_product[25]`` into an
-``sg13g2_a21oi_1`` and ends ``NOT-EQUIVALENT (exit 1)``.
+The ECO'd netlist keeps every gate of the 3.0 synthesis, the boundary
+multiplier's among them. ``files.synth`` of the ECO configuration is a
+synthesis of the 3.1 copy with the block's script and settings
+(``tools/synth.tcl``, unchanged for 3.0). Three attempts were made at the
+sign-off command's ``equiv``, each on its own output folder, on the routed
+ECO'd layout of this section's runs (its DEF equal to the record run's).
 
-The own proof does not see the ready gating. Given the 3.0 netlist, whose
-readies are ungated, its second step also answered ``EQUIVALENT``. The
-readies differ only while the synchronized reset is low; why the proof
-misses that state was not looked into. The gating
-rests on the command's ``equiv``, which proves all 80 outputs equal to the
-3.1 synthesized netlist, and on its ``rtl`` check against the 3.1 RTL.
+==  ===================================  ======================  ==========  =========================================
+#   ``files.synth``                      run                     undecided   result and cause
+==  ===================================  ======================  ==========  =========================================
+1   the 3.1 copy synthesized as 3.0      ``signoff run``         12 of       OPEN on the ``tool:`` row, 389 s: the
+    was (45,636 cells)                   ``signoff/saic_eq_``    8,326       SAT step gives up on
+                                         ``eco.toml --only``                 ``m3_product[19]`` to ``[30]``
+                                         ``equiv``
+2   the same                             the same on a copy of   12 of       the same 12; the SAT step runs with the
+                                         the configuration with  8,326       same conflict limit and ends without a
+                                         ``patience = 6`` (3)                time-out, so the budget did not end it
+3   the 3.1 copy synthesized with the    ``signoff run``         0           PASS, 6 of 6 items (ports, 80 outputs,
+    operators built as the 3.0           ``signoff/saic_eq_``                8,326 registers, clocks, resets, 1,138
+    synthesis built them (45,545 cells)  ``eco.toml --only``                 macro inputs), 44 s
+                                         ``equiv,frozen,goals``
+==  ===================================  ======================  ==========  =========================================
+
+Why three gates moved 399 cells: the gating adds paths from the
+``axi_rst_n`` port through the test-mode bypass multiplexer of the AXI reset
+synchronizer (``u_axi_reset.u_bypass``) to the three ready ports. The
+synthesis estimate times them as the block's latest paths, ``axi_rst_n`` to
+``s_axil_wready`` with a slack of -0.41 ns, where the latest path of the
+3.0 synthesis is ``core_rst_n`` to ``s_axis_tready`` at -0.59 ns
+(``report_estimate`` of both runs). The timing-driven build spends its
+effort by those figures, so with other latest paths and another miss it
+draws the gates anew across the block: the worst path between registers
+is -0.38 ns in 3.0 (the detector's ``index_b`` to ``mu``) and -0.11 ns in
+the first 3.1 synthesis (the detector's ``operand_a0`` to ``product0``),
+and the boundary multiplier is built otherwise. Equal operators
+then have unequal gate structures, which the command's SAT step cannot
+match within its conflict limit.
+
+The third attempt keeps the synthesis of the 3.1 copy and adds one input
+to it: the record of how the 3.0 run built its operators and which
+polarity each register took, written by the synthesis itself after the 3.0
+run (``tools/synth_choices.tcl``, whose netlist is checked to equal the
+flow's byte for byte). The 3.1 synthesis (``tools/synth_like.tcl``) builds
+120 of 120 operators as that record tells. The record shapes how an
+operator is built and cannot change what it computes, and every other
+gate is still built from the 3.1 RTL: 45,545 cells by the sign-off count
+(45,552 by the synthesis's own), against 45,237 for 3.0 and 45,636 for the
+first attempt. ``make eco-synth`` builds this netlist, so ``make signoff``
+uses it, and the row ``saic_eq-eco:equiv:registers`` was taken out of
+``signoff/pending``. The command's ``rtl`` check compares the ECO'd netlist
+with the 3.1 RTL itself, and the own proof below compares this netlist
+with the 3.1 RTL, so no proof rests on the record.
+
+The own proof
+~~~~~~~~~~~~~
+
+``make eco-equiv`` runs the two steps of the flow's equivalence on the 3.1
+copy: the 3.1 RTL against its synthesized netlist (registers free), then
+that netlist against the ECO'd netlist, register by register (the layout
+step). Its hints come from the same synthesis, with the same record, and
+the step now stops unless the hints' netlist equals the netlist under
+proof byte for byte: run without the record it differs, and the step
+fails. Both steps answer ``EQUIVALENT``. Its bad cases, all through the
+layout step:
+
+================================  =============================================  ==================================
+target                            bad netlist                                    required and seen
+================================  =============================================  ==================================
+``eco-equiv-bad``                 ECO'd netlist, ``sg13g2_o21ai_1 _59565_`` in   NOT-EQUIVALENT (exit 1)
+                                  the cone of ``m3_product[25]`` turned into
+                                  ``sg13g2_a21oi_1``
+``eco-equiv-3p0-bad``             the routed 3.0 netlist, ungated readies        NOT-EQUIVALENT, differences at
+                                                                                 ``s_axil_arready``,
+                                                                                 ``s_axil_awready`` and
+                                                                                 ``s_axil_wready`` and nowhere else
+``eco-equiv-reset-bad``           ECO'd netlist, the reset input of the gate     NOT-EQUIVALENT, a difference at
+                                  before ``u_axil_regs.write_ready``'s data pin  the next state of
+                                  tied inactive                                  ``u_axil_regs.write_ready`` alone
+``equiv-reset-bad`` (CI, 3.0)     placed 3.0 netlist, cut as above               as above
+================================  =============================================  ==================================
+
+The earlier record said that the layout step found the ungated 3.0
+netlist equal to the 3.1 synthesis, so that it might never reach a state
+in reset. That answer was not reproduced. The layout step pairs registers
+and starts them from any state, the reset synchronizer's flops included,
+so states in reset are among those it compares: run as committed on the
+3.0 netlist against the 3.1 synthesis it ends NOT-EQUIVALENT at the three
+readies in 4 s, and so it does with ``axi_rst_n`` held at 1 as well; the
+RTL step given the 3.0 synthesized netlist against the 3.1 RTL ends the
+same way. The job behind the earlier answer was not kept. The only job
+found that answers ``EQUIVALENT`` for the 3.0 netlist compares it with the
+3.0 synthesis, so a job with the wrong golden netlist is the likely cause;
+``eco-equiv-3p0-bad`` would now fail on such a job. No setting of the
+proof changes, and CI's equivalence keeps its settings, with
+``equiv-reset-bad`` beside it.
 
 The change
 ----------
@@ -106,8 +206,10 @@ take a new branch. The change to it is the cut of its branch to the awready
 buffer: the Via1 on the buffer's pin, a Metal2 patch and the Via2 under a
 12.5 um Metal3 stub, which stays with the Via3 and Metal4 above it.
 
-Before any routing, ``eco.tcl`` checks that every other touched net has no
-shape above Via2; the nine 3.0 nets and the three new nets among them pass.
+Before any routing, ``eco.tcl`` checks the eleven touched nets: the ten to
+be routed again have no shape above Via2 (seven 3.0 nets, and the three new
+nets, which have no wiring yet), and ``net8769``, whose wiring is kept, has
+25 shapes above Via2.
 
 Masks
 -----
@@ -155,10 +257,18 @@ net                    length (um)  what it joins
 total                  781.6        ten nets
 =====================  ===========  ==============================================
 
-The sign-off command's ``frozen`` check gives ``nets_rerouted`` as 12. The
-ECO routed the ten nets above and trimmed ``net8769``; which further net
-the command counts was not looked into. The scratch routing left no
-violation, and the sign-off ``routing`` and ``antenna`` checks pass.
+The sign-off command's ``frozen`` check gives ``nets_rerouted`` as 12: the
+eleven touched nets (the ten routed above and ``net8769``, trimmed) and the
+fill. Its report names no net, so the count was taken apart: a comparison
+of the two DEFs net by net finds exactly the eleven, with no other net
+changed in wiring or connections, and a copy of the ECO'd DEF with the 3.0
+fill section put back gives ``nets_rerouted`` 11 (``--only frozen`` on its
+own output folder). The twelfth is therefore the 48 fill shapes taken out
+of Metal2 and Metal3. The change needs that removal: each removed shape
+lies within the fill rules' spacing to other shapes of a new wire, so no
+wiring was restored. The ECO configuration now holds ``nets_rerouted`` at
+12 with a goal (at least 12 and at most 12), so a rebuild that moves any
+other wire fails the ``goals`` check.
 
 Timing
 ------
