@@ -356,7 +356,10 @@ The main configuration's verdict for the 3.0 record run on ``e422c91`` is
 ``SIGNOFF PASS``, with 30 checks passed and none open. The density
 configuration beside it is open on the seven rules listed in
 ``signoff/pending``. The release run from a clean checkout of ``bd25c70``
-passed with the release bars, 31 checks.
+passed with the release bars, 31 checks. For release 3.1 the ECO
+configuration gave ``SIGNOFF PASS`` with the release bars from a clean
+checkout of ``de2e6b4`` (31 checks), and its density configuration is open on the
+same seven rules.
 These points stand outside what the main configuration judges:
 
 * The kit's density windows that straddle the notch and its global
@@ -497,8 +500,8 @@ file                        contents                   mode    corner           
 
 ``make views`` makes them from the 3.0 layout, and ``make eco-views``
 makes the same files from the 3.1 layout into ``build/eco/views/``, which
-``make signoff`` runs. Release 3.1 is not signed off (the README's open
-items), so a chip that takes its views takes them with that item open. The
+``make signoff`` runs. Release 3.1 is signed off on that layout
+(release run on ``de2e6b4``), so a chip that takes 3.1 takes these views. The
 GDS holds the block's
 fill on each metal layer's fill datatype and the L outline on prBoundary,
 and the netlist holds the spare cells. The timing models have the ports of

@@ -13,11 +13,13 @@ readies with the synchronized AXI reset, so that a request held across an
 AXI reset is taken after it and answered (design review G1). The change is
 a metal-only ECO on three spare cells: no cell is added, removed, resized
 or moved, and the new wiring runs on Metal1 to Metal3. It is the design of
-commit ``1c1718e``. It is not signed off: the sign-off command's ``equiv``
-leaves 12 registers of the boundary multiplier undecided against the
-resynthesized 3.1 netlist, which stands in ``signoff/pending`` with a
-``tool:`` reason, and the project's own proof ``make eco-equiv`` stands in.
-Release 3.0 stays the signed-off release.
+commit ``de2e6b4``, signed off by ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of that commit. Its first landing
+(``1c1718e``) was not signed off, since the sign-off command's ``equiv``
+left 12 registers of the boundary multiplier undecided against the plain
+synthesis of the 3.1 copy; the 3.1 copy is now synthesized with its
+operators built as the 3.0 synthesis built them, and ``equiv`` proves
+every register (design review I1 to I3, J1 to J4).
 
 Contents
 ~~~~~~~~
@@ -34,21 +36,36 @@ Contents
   cases of the constraint check and the scan chain tracer.
 * Review findings G1 to G5 and H1 to H4; the specification, interface and
   integration notes with the edges of an AXI reset and G2 to G5 corrected.
+* The synthesis of the 3.1 copy by the record of the 3.0 run's choices
+  (``make eco-synth``); a goal that holds the ``frozen`` figure
+  ``nets_rerouted`` at 12; bad cases of the own proof's layout step in
+  reset (``eco-equiv-3p0-bad``, ``eco-equiv-reset-bad``, and
+  ``equiv-reset-bad`` in CI); review findings I1 to I3 and J1 to J4.
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` on ``1c1718e``, from a clean
+``make signoff SIGNOFF_FLAGS=--record`` on ``7ce7efd``, from a clean
 checkout and an empty build folder, rebuilt the 3.0 layout from the
-committed files (its final DEF equal to the 3.0 record's), synthesized the
-3.1 copy, ran the ECO and every check of the sign-off command on the ECO
+committed files, synthesized the 3.1 copy by the record of the 3.0 run's
+choices, ran the ECO and every check of the sign-off command on the ECO
 configuration in both modes at the slow, typical and fast corners
-(``SIGNOFF OPEN``: 29 checks passed, DRC with the deck's main and extra
-rules on the GDS with fill; ``equiv`` open on its pending row), ran the
-kit's density rules on the 3.1 GDS (open on the rules of
-``signoff/pending`` alone) and every own check with its bad case, which
-passed. No run with the release bars was made, since an open item fails
-them (record ECO of release 3.1, in ``runs/``).
+(``SIGNOFF PASS``: 30 checks, DRC with the deck's main and extra rules on
+the GDS with fill), ran the kit's density rules on the 3.1 GDS (open on
+the rules of ``signoff/pending`` alone) and every own check with its bad
+case: 30 of 30 steps passed (record ECO of release 3.1, in ``runs/``).
+
+``make signoff SIGNOFF_FLAGS=--release`` on ``de2e6b4`` from a clean
+checkout gave ``SIGNOFF PASS`` with the release bars (31 checks, the
+record check against the record run's figures among them; DRC with the
+main rules, 590), and 30 of 30 steps passed; every figure equals the
+record run's but the RTL simulation's wall time (record Sign-off: release
+3.1). CI passed 11 of 11 steps on ``de2e6b4`` in 1,038 s with an empty
+home folder.
+
+The first landing of 3.1, ``1c1718e``, had been recorded with ``SIGNOFF
+OPEN``: 29 checks passed and ``equiv`` open on a ``tool:`` row for 12
+undecided registers.
 
 Release 3.0
 -----------

@@ -64,6 +64,7 @@ release 3.0, make signoff on bd25c70      sign-off    +0.343     0         +0.10
 3.1 ECO, make signoff on 73654f5          sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 3.1 ECO, clean checkout of 1c1718e        sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 3.1 record, clean checkout of 7ce7efd     sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
+release 3.1, make signoff on de2e6b4      sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -106,6 +107,7 @@ Sign-off of release 3.0                  integrated run, make signoff on e422c91
 ECO of release 3.1                       trial on the AND2, make signoff on 73654f5,
                                          on 1c1718e and 7ce7efd from clean
                                          checkouts; three attempts at equiv
+Sign-off: release 3.1                    make signoff --release on de2e6b4
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
