@@ -94,7 +94,7 @@ ECO'd layout of this section's runs (its DEF equal to the record run's).
                                          ``equiv``
 2   the same                             the same on a copy of   12 of       the same 12; the SAT step runs with the
                                          the configuration with  8,326       same conflict limit and ends without a
-                                         ``patience = 6`` (3)                time-out, so the budget did not end it
+                                         ``patience = 6`` for 3              time-out, so the budget did not end it
 3   the 3.1 copy synthesized with the    ``signoff run``         0           PASS, 6 of 6 items (ports, 80 outputs,
     operators built as the 3.0           ``signoff/saic_eq_``                8,326 registers, clocks, resets, 1,138
     synthesis built them (45,545 cells)  ``eco.toml --only``                 macro inputs), 44 s
