@@ -159,6 +159,13 @@ target                            bad netlist                                   
 ``equiv-reset-bad`` (CI, 3.0)     placed 3.0 netlist, cut as above               as above
 ================================  =============================================  ==================================
 
+The rule behind these bad cases (``prove_bad`` in ``flow/flow.mk``) was
+seen to fail on wrong inputs: given the ECO'd netlist, which is good, it
+stops with "the layout step passed a bad netlist", and given the 3.0
+netlist with only two of the three readies named, it stops on the third
+difference. The hints step's byte comparison was seen to fail on hints
+written without the record of choices.
+
 The earlier record said that the layout step found the ungated 3.0
 netlist equal to the 3.1 synthesis, so that it might never reach a state
 in reset. That answer was not reproduced. The layout step pairs registers
