@@ -12,8 +12,6 @@ include tb/netlist_sims.mk
 include flow/grid_checks.mk
 include flow/density.mk
 include flow/spare_checks.mk
-include eco/eco.mk
-include eco/runs.mk
 
 .PHONY: ci model unit docs lock bench mutants signoff-ci signoff signoff-run signoff-density
 
@@ -27,7 +25,7 @@ unit:
 
 # Documents are plain reStructuredText
 docs:
-	@for doc in README.rst doc/*.rst eco/README.rst runs/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
+	@for doc in README.rst doc/*.rst runs/*.rst tb/README.rst tests/cases/README.rst tools/README.rst; do \
 	    $(PYTHON) -m docutils --halt=warning $$doc /dev/null || exit 1; \
 	done
 	@echo "documents read without warnings"
@@ -45,7 +43,7 @@ signoff-ci:
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist with its bad
 # case in reset, and the early sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci eco-bench ci-flow equiv equiv-reset-bad early
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci ci-flow equiv equiv-reset-bad early
 
 ci:
 	@passed=0; failed=0; \
@@ -57,21 +55,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off of release 3.1, outside CI: the 3.0 layout rebuilt from
-# nothing to GDS and the ECO applied to it. The sign-off command runs every
-# check in both modes at every corner on the ECO's configuration, and the
+# The whole sign-off, outside CI: the layout rebuilt from nothing to GDS. The
+# sign-off command runs every check in both modes at every corner, and the
 # project's own checks judge what it does not. Every step runs even when an
 # earlier one fails, except that nothing runs without a layout.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
-              clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad
-ECO_OWN_CHECKS := sram-models sram-models-bad eco-scan-sim eco-scan-sim-bad eco-scan-sim-spare-bad eco-reset-x-sim \
-              eco-reset-x-sim-bad eco-reset-x-sim-rtl eco-new-runs eco-equiv eco-equiv-bad eco-equiv-3p0-bad \
-              eco-equiv-reset-bad check-placed flow-checks-bad check-final-eco \
-              check-final-eco-bad eco-clock-report clock-report-bad eco-clock-report-macro-bad eco-changed-paths \
-              eco-current-density eco-current-density-bad eco-density eco-density-bad eco-check-lef check-lef-bad
+              clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad \
+              equiv-reset-bad equiv-layout-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -96,25 +89,7 @@ signoff-density:
 	echo "$${verdict:-no verdict, see $(DENSITY_OUT).log}"; \
 	grep -qE '^(OPEN|PASS) +drc ' $(DENSITY_OUT).log && ! grep -qE '^(FAIL|ERROR) ' $(DENSITY_OUT).log
 
-ECO_DENSITY_ARGS := DENSITY_CONFIG=signoff/saic_eq_eco_density.toml DENSITY_OUT=build/signoff/saic_eq_eco_density
-
 signoff:
-	rm -rf build/synth build/flow build/equiv build/sims build/eco
-	$(MAKE) --no-print-directory layout layout-picture power-sources
-	$(MAKE) --no-print-directory eco-src eco-synth eco-layout eco-picture
-	@passed=0; failed=0; \
-	for step in signoff-run signoff-density eco-views $(ECO_OWN_CHECKS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	        $(ECO_DENSITY_ARGS); then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# The 3.0 layout alone on the 3.0 configuration, as release 3.0 was signed off
-.PHONY: signoff-3p0
-signoff-3p0:
 	rm -rf build/synth build/flow build/equiv build/sims
 	$(MAKE) --no-print-directory layout layout-picture power-sources slot-reference
 	@passed=0; failed=0; \
@@ -126,11 +101,11 @@ signoff-3p0:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The routed layout of release 2.1, the chip slot that 3.0 keeps, built from
+# The routed layout of release 3.1, the chip slot that 4.0 keeps, built from
 # its commit in a folder of its own. Its final DEF is the start of the
 # sign-off command's [frozen] check (ports, pins, pin order, outline).
-SLOT_COMMIT := a4951c5
-SLOT_DIR := build/slot_2p1
+SLOT_COMMIT := de2e6b4
+SLOT_DIR := build/slot_3p1
 SLOT_DEF := $(SLOT_DIR)/build/eco/flow/final.def
 
 .PHONY: slot-reference

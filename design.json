@@ -71,7 +71,8 @@
       "+test=config",
       "+test=irq",
       "+test=tsc",
-      "+test=drops"
+      "+test=drops",
+      "+test=axil_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,9 +55,6 @@ logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1 || { tail -n 30 $(1); echo
 FORCE:
 
 # Synthesis
-# SYNTH_BUILT=1 names a netlist that another makefile built by other rules
-# (the ECO's synthesis), which these rules must then not build again.
-ifeq ($(SYNTH_BUILT),)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ --design $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) $(FLOW_DIR)/design_tcl.py \
 	    --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)"
@@ -66,7 +63,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 $(FLOW_DIR)/design_tcl.py $(DESIGN_JSON) $(SYNTH_DIR)/design.tcl
 	$(call logged,$(LOG_DIR)/synth.log,$(call synth_netlist,$(SYNTH_DIR)/design.tcl,$(SYNTH_DIR)))
 	@cat $(SYNTH_DIR)/results.txt
-endif
 
 synth: $(NETLIST)
 

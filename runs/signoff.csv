@@ -13,17 +13,3 @@ saic_eq,setup_slack_ns,0.343494
 saic_eq,synth_cells,45237
 saic_eq,timed_endpoints,42977
 saic_eq,wire_length_um,3.03002e+06
-saic_eq-eco,bench_burst_cycles,15746
-saic_eq-eco,cell_area_um2,975596
-saic_eq-eco,core_area_um2,2.84028e+06
-saic_eq-eco,die_area_um2,2.91659e+06
-saic_eq-eco,excepted_endpoints,12
-saic_eq-eco,exceptions,8
-saic_eq-eco,hold_slack_ns,0.100375
-saic_eq-eco,max_delays_ns,3.5
-saic_eq-eco,period_ns,6.993
-saic_eq-eco,power_mw,38.2029
-saic_eq-eco,setup_slack_ns,0.343494
-saic_eq-eco,synth_cells,45545
-saic_eq-eco,timed_endpoints,42977
-saic_eq-eco,wire_length_um,3.03046e+06
