@@ -1,17 +1,13 @@
 # Synthesis again, as tools/synth.tcl runs it, keeping the stages and hints
 #
-# gatesyn tools/equiv_hints.tcl DESIGN_TCL OUT_DIR [CHOICES]
-#
-# With CHOICES, the operators are built as that record tells, as
-# tools/synth_like.tcl builds them.
+# gatesyn tools/equiv_hints.tcl DESIGN_TCL OUT_DIR
 
-lassign $argv design_tcl out_dir choices_file
+lassign $argv design_tcl out_dir
 
 # Stages and hints do not change the netlist, which lands in OUT_DIR beside
 # them, so that it can be compared with the one of the flow.
 rename synthesize synthesize_netlist
 proc synthesize {args} {
-    if {$::choices_file ne ""} { lappend args -like $::choices_file }
     synthesize_netlist {*}$args -stages $::out_dir/stages
 }
 

@@ -11,14 +11,6 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 # $(call synth_netlist,DESIGN_TCL,OUT_DIR)
 synth_netlist = $(SYNTH) tools/synth.tcl $(1) $(2) netlist
 
-# $(call synth_choices,DESIGN_TCL,OUT_DIR): the same netlist, with the record
-# of its choices in OUT_DIR/choices.txt
-synth_choices = $(SYNTH) tools/synth_choices.tcl $(1) $(2)
-
-# $(call synth_like,DESIGN_TCL,OUT_DIR,CHOICES): operators built as the
-# record CHOICES tells, where they are the same
-synth_like = $(SYNTH) tools/synth_like.tcl $(1) $(2) $(3)
-
 # $(call synth_units,DESIGN_TCL,OUT_DIR,TAPS)
 synth_units = $(SYNTH) tools/synth.tcl $(1) $(2) units $(3)
 
@@ -34,9 +26,9 @@ EQUIV_THREADS := 4
 # $(call equiv_reference,DESIGN_TCL,OUT_FILE,PORTS): the RTL without PORTS
 equiv_reference = $(SYNTH) tools/equiv_ref.tcl $(1) $(2) $(3)
 
-# $(call equiv_hints,DESIGN_TCL,OUT_DIR[,CHOICES]): synthesis again, with the
-# hints of its stages
-equiv_hints = $(SYNTH) tools/equiv_hints.tcl $(1) $(2) $(3)
+# $(call equiv_hints,DESIGN_TCL,OUT_DIR): synthesis again, with the hints of
+# its stages
+equiv_hints = $(SYNTH) tools/equiv_hints.tcl $(1) $(2)
 
 # $(call equiv_job,TEMPLATE,JOB,GOLDEN,CANDIDATE,REPORT,HINTS): paths relative to the folder of JOB
 empty :=
