@@ -263,12 +263,9 @@ $(EQUIV_DIR)/reference/$(DESIGN_TOP).v: $(EQUIV_DIR)/design.tcl tools/equiv_ref.
 	$(call logged,$(LOG_DIR)/equiv_reference.log,$(call equiv_reference,$<,$@,$(LAYOUT_PORTS)))
 
 # The hints belong to the netlist only if their synthesis wrote it byte for
-# byte. EQUIV_CHOICES names the record of choices that the netlist was built
-# by, if any.
-EQUIV_CHOICES ?=
-
-$(EQUIV_DIR)/synth/hints/hints.lec: $(EQUIV_DIR)/design.tcl tools/equiv_hints.tcl $(EQUIV_CHOICES) $(NETLIST)
-	$(call logged,$(LOG_DIR)/equiv_hints.log,$(call equiv_hints,$<,$(EQUIV_DIR)/synth,$(EQUIV_CHOICES)))
+# byte.
+$(EQUIV_DIR)/synth/hints/hints.lec: $(EQUIV_DIR)/design.tcl tools/equiv_hints.tcl $(NETLIST)
+	$(call logged,$(LOG_DIR)/equiv_hints.log,$(call equiv_hints,$<,$(EQUIV_DIR)/synth))
 	@cmp $(EQUIV_DIR)/synth/$(DESIGN_TOP).v $(NETLIST) || { rm -f $@; echo "the hints' synthesis differs from $(NETLIST)"; exit 1; }
 
 EQUIV_INPUTS := $(EQUIV_DIR)/reference/$(DESIGN_TOP).v $(EQUIV_DIR)/synth/hints/hints.lec
