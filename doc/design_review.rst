@@ -13,7 +13,10 @@ and the clock tree). Findings with a G came from a review of the released
 the release 3.1 change, which gates the AXI4-Lite readies in reset as a
 metal-only ECO. Findings with an I came from a review of release 3.1 as
 it first landed, and findings with a J from the review of the plan for
-its sign-off. The last
+its sign-off. Findings with a K came from a review of release 3.1 as
+signed off, and findings with an M from the review of the release 4.0
+plan, which gates the clock of every register group in the cycles in which
+it cannot load. The last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -246,6 +249,41 @@ yet on the integrated design, the README's list of open items says so.
      - nothing bounded ``nets_rerouted``, so a rebuild that moved an untouched Metal2 wire would pass every kept item
      - a goal holds ``nets_rerouted`` at 12 (at least 12 and at most 12) in the ECO configuration
      - sign-off ``goals`` of the ECO configuration
+   * - K1
+     - low
+     - the README had grown to about 330 lines, and its status retold the CI history of single commits and the runs of every release, which the release note and the run records already hold
+     - the README keeps what the design is, the picture, the status in a few sentences with the commit of its figures, the targets table, open items and known weaknesses a sentence each, the releases, building and testing, and the documents; run histories are in the release note and the run records
+     - reading the 4.0 README
+   * - K2
+     - low
+     - the ECO's make include searched the synthesis log for one of the tool's message codes, although every tool's commands, options and messages stay in the tools folder
+     - the ECO's make include left ``main`` with the fold of 3.1, and no new file outside the tools folder names a tool, its options or its messages
+     - a search of the 4.0 tree for the four tool names and their message codes outside the tools folder
+   * - M1
+     - medium
+     - unit gates above the fine gates of the correlator, row builder, back-substitution, filter and detector would put about 3,700 flops two gates deep; a gate and its fanout take about 0.49 ns at the slow corner, so each unit gate's clock pin would have to arrive at 0.4 to 0.6 ns, half the time the tree takes today to reach units 700 to 2,000 um away, and late branches shift launches into the rotator's multipliers while every control path into those units needs hold buffers at the fast corner
+     - a unit gate clocks only the unit's registers that have no gate of their own and hangs beside the fine gates on the main tree, so every flop stays one gate deep; the fine gates' own enables keep them shut while the unit is idle (about 0.2 mW given up)
+     - the clock report (insertion delay and enable slack of every gate) and the sign-off timing of the 4.0 layout
+   * - M2
+     - medium
+     - a boundary stage gate enabled from the sequencer's busy flop instead of the valid of the stage before passes 12,206 edges a burst, exactly the QR phase's 77% share, so a bench held to the phase table accepts it, while the testbench, equivalence and the burst length do not move and about 2.2 mW are lost
+     - a bench of the project's own holds every gate to the exact number of edges a burst that the model's schedule and the phase lengths give it, and its bad case, one boundary stage enabled from the busy flop, must fail
+     - ``gate-activity`` and ``gate-activity-bad`` in CI and in ``make signoff``
+   * - M3
+     - medium
+     - a ``layers`` list in the ``[frozen]`` table holds every wire, via and fill shape on those layers, while 4.0 is placed, routed and filled anew, so the check would fail on nearly every net
+     - ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against the routed 3.1 layout, with no ``layers`` list; the layers in use are held by the locked routing limits and the floorplan check's layer rule
+     - sign-off ``frozen`` of 4.0
+   * - M4
+     - low
+     - a leaf cluster of 12 or 16 sinks chosen for power breaks the cell library's fanout limit of 8, which holds on clock nets, and weaker clock buffers run into the clock slew bar
+     - leaf clusters stay at 8 sinks and the clock buffers keep the slew bar; the tree's saving is credited to buffers below closed gates alone
+     - sign-off ``electrical`` and ``clocks`` of 4.0
+   * - M5
+     - low
+     - listing ``axil_reset_hold`` and ``irq_clear`` as runs of their own would make thirteen runs, one more than the sign-off command takes
+     - ``axil_port`` stays the one run that calls both tests
+     - sign-off ``design`` and ``bench`` (12 runs)
 
 E0 and E1 in G1 and H1 are the first two ``axi_clk`` edges of an AXI
 reset, and Er is the edge at which its synchronized reset is released
