@@ -59,3 +59,8 @@ SIM_TIMEOUT_S := 300
 # $(call sim_run,FILE_LIST,TOP,INCLUDE_DIR,SEED,LOG): kit models without their timing
 sim_run = timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $(1) --top $(2) -I $(3) -DFUNCTIONAL -nospecify \
     --seed $(4) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(5) 2>&1
+
+# $(call sim_rtl,FILE_LIST,TOPS,SEED,LOG,PLUSARGS): RTL with the kit's cell
+# models, one or more tops
+sim_rtl = timeout $(SIM_TIMEOUT_S) $(SIM) sim -f $(1) $(foreach top,$(2),--top $(top)) -DFUNCTIONAL -nospecify \
+    --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(5) > $(4) 2>&1
