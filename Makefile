@@ -9,9 +9,11 @@ SIGNOFF_CONFIG := signoff/saic_eq.toml
 
 include flow/flow.mk
 include tb/netlist_sims.mk
+include tb/activity.mk
 include flow/grid_checks.mk
 include flow/density.mk
 include flow/spare_checks.mk
+include flow/power.mk
 
 .PHONY: ci model unit docs lock bench mutants signoff-ci signoff signoff-run signoff-density
 
@@ -43,7 +45,7 @@ signoff-ci:
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist with its bad
 # case in reset, and the early sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci ci-flow equiv equiv-reset-bad early
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci gate-activity gate-activity-bad ci-flow equiv equiv-reset-bad early
 
 ci:
 	@passed=0; failed=0; \
@@ -64,7 +66,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad \
-              equiv-reset-bad equiv-layout-bad
+              equiv-reset-bad equiv-layout-bad gate-activity gate-activity-bad power-classes power-classes-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
