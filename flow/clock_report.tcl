@@ -57,20 +57,55 @@ set gates [find_instances $clock_gate_master]
 set gate_names [lmap gate $gates { $gate getName }]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Each gate: arrival at its clock pin, and the setup and hold slack at its
+# enable, at both corners. A gate without a timed enable fails.
+proc gate_slack {pin delay corner} {
+    with_output_to_variable text { report_checks -to $pin -path_delay $delay -scene $corner -format end -digits 3 }
+    if {![regexp {(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        return ""
+    }
+    return $slack
+}
+set gate_rows {}
 foreach corner {slow fast} {
     set times {}
     foreach name $gate_names {
         with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $name/CLK] }
         set at [string first "(core_clk ^) r " $text]
-        if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
-            lappend times [expr {($early + $late) / 2}]
+        if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+            error "no core_clk arrival at $name/CLK, $corner corner"
         }
+        set time [expr {($early + $late) / 2}]
+        lappend times $time
+        set enable [get_pins $name/GATE]
+        set setup [gate_slack $enable max $corner]
+        set hold [gate_slack $enable min $corner]
+        if {$setup eq "" || $hold eq ""} {
+            error "no timed path to $name/GATE, $corner corner"
+        }
+        dict lappend gate_rows $name $time $setup $hold
     }
-    if {[llength $times]} {
-        puts $report [format "gates    %-4s %4d at their clock pins  mean %.3f  min %.3f  max %.3f ns" $corner \
-                          [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
+    puts $report [format "gates    %-4s %4d at their clock pins  mean %.3f  min %.3f  max %.3f ns" $corner \
+                      [llength $times] [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+set gate_setup_worst {}
+set gate_hold_worst {}
+puts $report "gate                                                        flops  slow: clock  setup    hold   fast: clock  setup    hold"
+foreach name [lsort $gate_names] {
+    set flops 0
+    foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only -flat] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential]} { incr flops }
+    }
+    lassign [dict get $gate_rows $name] slow_at slow_setup slow_hold fast_at fast_setup fast_hold
+    lappend gate_setup_worst $slow_setup $fast_setup
+    lappend gate_hold_worst $slow_hold $fast_hold
+    puts $report [format "%-60s %4d  %11.3f %+7.3f %+7.3f  %11.3f %+7.3f %+7.3f" [string map {\\ ""} $name] $flops \
+                      $slow_at $slow_setup $slow_hold $fast_at $fast_setup $fast_hold]
+}
+puts $report [format "gates    enable slack, worst of both corners: setup %+.3f ns, hold %+.3f ns" \
+                  [tcl::mathfunc::min {*}$gate_setup_worst] [tcl::mathfunc::min {*}$gate_hold_worst]]
 set offsets {}
 set spreads {}
 set flops 0
