@@ -15,15 +15,29 @@ related_clocks = [["axi_clk", "core_clk"]]
 figure = "synth_cells"
 max = 46000
 
+# Release 4.0: power on the workload at the typical corner, with the clock
+# and register shares recorded beside it
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+[[goal]]
+figure = "clock_power"
+value = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power"
+value = "sequential_power_mw"
+
 [files]
 synth = "build/synth/saic_eq.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Same chip slot as release 2.1: its routed layout, rebuilt from commit
-# a4951c5 by make slot-reference
+# Same chip slot as release 3.1: its routed layout, rebuilt from commit
+# de2e6b4 by make slot-reference
 [frozen]
-start = "build/slot_2p1/build/eco/flow/final.def"
+start = "build/slot_3p1/build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
