@@ -118,13 +118,15 @@ set index 0
 foreach flops $chains {
     if {![llength $flops]} { error "scan chain $index is empty" }
 
-    # No chain ends on a flop that a reset pin clears, a synchronizer stage
-    set end [expr {[llength $flops] - 1}]
-    while {$end > 0 && [is_synchronizer [lindex $flops end]]} {
-        set flops [linsert [lreplace $flops $end $end] [expr {$end - 1}] [lindex $flops $end]]
-        incr end -1
+    # No chain ends on a flop that a reset pin clears, a synchronizer stage.
+    # The last other flop moves to the end; stages of one synchronizer often
+    # stand side by side at a chain's end.
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [is_synchronizer [lindex $flops $last]]} {
+        incr last -1
     }
-    if {[is_synchronizer [lindex $flops end]]} { error "scan chain $index ends on a synchronizer" }
+    if {$last < 0} { error "scan chain $index holds only synchronizer stages" }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
     [[lindex $flops 0] findITerm SCD] connect [port_net "scan_in\[$index\]"]
     for {set k 1} {$k < [llength $flops]} {incr k} {
