@@ -3,7 +3,8 @@
 // square root (three cycles apart, a spacing that never collides on its
 // multipliers), then read each row right to left on the third read port.
 // The products run on the rotator's lanes 0 and 1, and a read waits until
-// the U it multiplies is known.
+// the U it multiplies is known. The control and index registers sit behind a
+// unit clock gate that is open from start until one cycle after done.
 module back_subst #(
   parameter int T = 2
 ) (
@@ -123,8 +124,30 @@ module back_subst #(
   logic signed [31:0] lane0_product;
   logic signed [31:0] lane1_product;
 
+  // Unit gate
+  // The first idle cycle after done still loads the start values of the
+  // counters, so the gate stays open one cycle longer than busy. It also
+  // opens for the first cycle after a reset, which loads them as well.
+  logic unit_clk;
+  logic finishing;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || busy || finishing),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      finishing <= 1'b1;
+    end else begin
+      finishing <= done;
+    end
+  end
+
   // busy is its own flop because it selects the multiplier and boundary operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (state == IDLE && start) begin
@@ -144,7 +167,7 @@ module back_subst #(
     read_issue = (state == SOLVE) && read_allowed;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       rd_en <= 1'b0;
@@ -205,7 +228,7 @@ module back_subst #(
   end
 
   // reciprocals, in the order issued
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state == IDLE) begin
       recip_result_row <= INDEX_BITS'(N - 2);
     end else if (recip_out_valid && !recip_ready[0]) begin
@@ -239,7 +262,7 @@ module back_subst #(
     assign recip_half_e_q[row] = half_e_word;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       recip_ready <= '0;
       zero_diag <= 1'b0;
@@ -257,7 +280,7 @@ module back_subst #(
   assign lane0_product = product[31:0];
   assign lane1_product = product[63:32];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       multiply_valid <= 1'b0;
@@ -275,7 +298,7 @@ module back_subst #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_issue) begin
       read_column <= solve_column;
       read_first <= (solve_column == INDEX_BITS'(N - 1));
@@ -333,7 +356,7 @@ module back_subst #(
   end
 
   // U registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       u_ready <= '0;
       done <= 1'b0;

@@ -3,6 +3,8 @@
 // and adds or subtracts every sample in 16 accumulators, four lags by four
 // antennas. The search then reads the 64 words back, sums the four squares of
 // each with one multiplier and keeps the first lag of largest energy.
+// The small registers share a unit clock gate that is open from start to
+// done, and every wide group has a gate of its own.
 module correlator (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +46,7 @@ module correlator (
   } square_t;
 
   logic        busy;
+  logic        unit_clk;
   logic [2:0]  tsc_held;
   logic [8:0]  len_held;
 
@@ -55,10 +58,9 @@ module correlator (
 
   term_t       term_delay [2];
   logic        range_delay [2];
+  logic        read_delay [2];
   logic signed [15:0] sample [ANTENNAS];
   term_t       term_lag [LAGS];
-
-  logic signed [20:0] acc [LAGS][ANTENNAS];
 
   logic        lag_done;
   logic [1:0]  lag_done_index;
@@ -84,8 +86,16 @@ module correlator (
     round_sum = sum[20:5] + {15'd0, round_up};
   endfunction
 
+  // unit gate for the small registers
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || busy),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // run control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (start && !busy) begin
@@ -95,7 +105,7 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start && !busy) begin
       tsc_held <= tsc;
       len_held <= len;
@@ -103,7 +113,16 @@ module correlator (
   end
 
   // reads 61 + 4G to 89 + 4G for group G
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (start && !busy) || rd_en),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
       rd_addr <= FIRST_ADDR;
@@ -114,7 +133,7 @@ module correlator (
       rd_addr <= FIRST_ADDR;
       group <= 4'd0;
       index <= 5'd0;
-    end else if (rd_en) begin
+    end else begin
       if (index == 5'(GROUP_READS - 1)) begin
         index <= 5'd0;
         group <= group + 4'd1;
@@ -141,23 +160,38 @@ module correlator (
   end
 
   // wait for the read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       term_delay[0] <= '0;
       term_delay[1] <= '0;
+      read_delay[0] <= 1'b0;
+      read_delay[1] <= 1'b0;
     end else begin
       term_delay[0] <= term_issue;
       term_delay[1] <= term_delay[0];
+      read_delay[0] <= rd_en;
+      read_delay[1] <= read_delay[0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     range_delay[0] <= in_range;
     range_delay[1] <= range_delay[0];
   end
 
-  // Addresses at or beyond the burst length read as 0.
-  always_ff @(posedge clk) begin
+  // Addresses at or beyond the burst length read as 0. The samples load
+  // with every read that returns, since lags 1 to 3 use the last three
+  // reads of a group as well.
+  logic sample_clk;
+
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (read_delay[1]),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample[0] <= range_delay[1] ? rd_data_p0[15:0] : 16'sd0;
     sample[1] <= range_delay[1] ? rd_data_p0[31:16] : 16'sd0;
     sample[2] <= range_delay[1] ? rd_data_p1[15:0] : 16'sd0;
@@ -166,7 +200,7 @@ module correlator (
 
   // Because reads never pause within a run, lag j needs the terms that
   // lag 0 had j samples earlier.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int j = 0; j < LAGS; j++) begin
         term_lag[j] <= '0;
@@ -179,21 +213,40 @@ module correlator (
     end
   end
 
-  // accumulators
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LAGS; j++) begin
+  // accumulators, one gate per lag
+  // A lag's sums hold while its term has no add, so add is the load enable.
+  // Every lag is a register of its own, since an array written under several
+  // gated clocks would be read as one memory with mixed write clocks.
+  logic signed [20:0] acc [LAGS][ANTENNAS];
+
+  for (genvar j = 0; j < LAGS; j++) begin : g_lag
+    logic lag_clk;
+    logic signed [20:0] sum [ANTENNAS];
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (term_lag[j].add),
+      .scan_en (scan_en),
+      .gclk    (lag_clk)
+    );
+
+    always_ff @(posedge lag_clk) begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        acc[j][a] <= (term_lag[j].first ? 21'sd0 : acc[j][a])
-                   + ((21'(sample[a]) & {21{term_lag[j].add}}) ^ {21{term_lag[j].sub}})
-                   + 21'(term_lag[j].sub);
+        sum[a] <= (term_lag[j].first ? 21'sd0 : sum[a])
+                + ((21'(sample[a]) & {21{term_lag[j].add}}) ^ {21{term_lag[j].sub}})
+                + 21'(term_lag[j].sub);
       end
+    end
+
+    for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
+      assign acc[j][a] = sum[a];
     end
   end
 
   // A finished lag holds its sums for four cycles, so we round and write
   // it in the next one. The sum of 26 samples stays below 2^20 in size,
   // which makes the rounded value fit 16 bits with no saturation.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       lag_done <= 1'b0;
       lag_done_index <= 2'd0;
@@ -208,14 +261,23 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (lag_done),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
       xc_wdata[16*a +: 16] <= round_sum(acc[lag_done_index][a]);
     end
   end
 
   // store port, written during correlation and read during the search
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       xc_req <= 1'b0;
       xc_we <= 1'b0;
@@ -237,7 +299,7 @@ module correlator (
   end
 
   // search, one antenna per cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       searching <= 1'b0;
       search_count <= 8'd0;
@@ -254,7 +316,7 @@ module correlator (
 
   // The word read with antenna 0 stays on xc_rdata for the next four
   // cycles, which take one antenna each.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         square_delay[s] <= '0;
@@ -273,23 +335,49 @@ module correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // squaring pipeline, each stage on the valid of the one before
+  logic operand_clk;
+  logic product_clk;
+  logic energy_clk;
+
+  clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (square_delay[2].valid),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (square_operand.valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  clock_gate u_energy_gate (
+    .clk     (clk),
+    .enable  (square_product.valid),
+    .scan_en (scan_en),
+    .gclk    (energy_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand <= xc_rdata[16*square_delay[2].antenna +: 16];
   end
 
   // multiply in a stage of its own
   assign square = operand * operand;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product <= square;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     energy <= (square_product.antenna == 2'd0 ? 33'd0 : energy) + {1'b0, product};
   end
 
   // lag count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       compare_lag <= 6'd0;
       done <= 1'b0;

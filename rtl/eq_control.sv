@@ -88,15 +88,10 @@ module eq_control (
     if (!rst_n) begin
       phase             <= IDLE;
       bank_select       <= 1'b0;
-      row_shift         <= 4'd3;
-      row_blind         <= 1'b0;
-      qr_first_n        <= '0;
-      qr_rows           <= '0;
       vit_mode          <= '0;
       filter_finished   <= 1'b0;
       detector_finished <= 1'b0;
       zero_diag_seen    <= 1'b0;
-      result            <= '0;
     end else begin
       case (phase)
         IDLE: begin
@@ -109,10 +104,6 @@ module eq_control (
 
         CORRELATE: begin
           if (corr_done) begin
-            row_shift  <= train_shift;
-            row_blind  <= 1'b0;
-            qr_first_n <= 8'd64;
-            qr_rows    <= 8'd23;
             qr_start   <= 1'b1;
             phase      <= TRAIN_QR;
           end
@@ -145,10 +136,6 @@ module eq_control (
             detector_finished <= 1'b1;
           end
           if (pass_over) begin
-            row_shift  <= blind_shift;
-            row_blind  <= 1'b1;
-            qr_first_n <= 8'd3;
-            qr_rows    <= 8'd145;
             qr_start   <= 1'b1;
             phase      <= BLIND_QR;
           end
@@ -205,7 +192,6 @@ module eq_control (
             detector_finished <= 1'b1;
           end
           if (pass_over) begin
-            result                    <= {blind_residual, 3'b000, zero_diag_seen, tsc, slot, lag};
             bank_release[bank_select] <= 1'b1;
             bank_select               <= ~bank_select;
             phase                     <= IDLE;
@@ -221,6 +207,63 @@ module eq_control (
 
   assign busy = (phase != IDLE);
 
+  // QR pass settings
+  // Like the result below, they load through a gate that also opens in a
+  // core reset, so that their reset values still apply.
+  logic train_qr;
+  logic blind_qr;
+  logic settings_clk;
+
+  assign train_qr = (phase == CORRELATE) && corr_done;
+  assign blind_qr = (phase == FIRST_PASS) && pass_over;
+
+  clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (train_qr || blind_qr || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    if (!rst_n) begin
+      row_shift  <= 4'd3;
+      row_blind  <= 1'b0;
+      qr_first_n <= '0;
+      qr_rows    <= '0;
+    end else if (train_qr) begin
+      row_shift  <= train_shift;
+      row_blind  <= 1'b0;
+      qr_first_n <= 8'd64;
+      qr_rows    <= 8'd23;
+    end else begin
+      row_shift  <= blind_shift;
+      row_blind  <= 1'b1;
+      qr_first_n <= 8'd3;
+      qr_rows    <= 8'd145;
+    end
+  end
+
+  // burst result
+  logic burst_over;
+  logic result_clk;
+
+  assign burst_over = (phase == SOFT_PASS) && pass_over;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (burst_over || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else begin
+      result <= {blind_residual, 3'b000, zero_diag_seen, tsc, slot, lag};
+    end
+  end
+
   // Done toggle, one flip per burst that ends. Like the drop count, it holds
   // in the first cycle of a core reset and clears from the second on
   // (specification, section Events between the clocks).
@@ -229,7 +272,7 @@ module eq_control (
       if (reset_late) begin
         done_toggle <= 1'b0;
       end
-    end else if (phase == SOFT_PASS && pass_over) begin
+    end else if (burst_over) begin
       done_toggle <= ~done_toggle;
     end
   end

@@ -123,6 +123,23 @@ module qr_boundary (
     end
   end
 
+  // Stage clocks
+  // The registers after stage k take only the edge at which those after
+  // stage k - 1 hold a rotation (in_valid for stage 1), one edge per rotation.
+  logic [11:1] stage_load;
+  logic [11:1] stage_clk;
+
+  assign stage_load = {valid[10:1], in_valid};
+
+  for (genvar k = 1; k <= 11; k++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (stage_load[k]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
   // Operands carried along the pipeline
   logic        [15:0] r_pipe [1:10];
   logic signed [15:0] x_pipe [1:10];
@@ -138,35 +155,101 @@ module qr_boundary (
   logic        [14:0] y0_next;
   logic        [14:0] y1_next;
 
-  always_ff @(posedge clk) begin
-    r_pipe[1] <= in_r;
-    x_pipe[1] <= in_x;
-    for (int k = 2; k <= 10; k++) begin
-      r_pipe[k] <= r_pipe[k-1];
-      x_pipe[k] <= x_pipe[k-1];
+  // Every stage register is a variable of its own, since an array written
+  // under several gated clocks would be read as one memory with mixed write
+  // clocks.
+  for (genvar k = 1; k <= 10; k++) begin : g_operand
+    logic        [15:0] r_word;
+    logic signed [15:0] x_word;
+
+    if (k == 1) begin : g_input
+      always_ff @(posedge stage_clk[k]) begin
+        r_word <= in_r;
+        x_word <= in_x;
+      end
+    end else begin : g_carry
+      always_ff @(posedge stage_clk[k]) begin
+        r_word <= r_pipe[k-1];
+        x_word <= x_pipe[k-1];
+      end
     end
-    mh_pipe[3] <= mh_next;
-    for (int k = 4; k <= 10; k++) begin
-      mh_pipe[k] <= mh_pipe[k-1];
+
+    assign r_pipe[k] = r_word;
+    assign x_pipe[k] = x_word;
+  end
+
+  for (genvar k = 3; k <= 10; k++) begin : g_mantissa
+    logic [15:0] mh_word;
+
+    if (k == 3) begin : g_input
+      always_ff @(posedge stage_clk[k]) begin
+        mh_word <= mh_next;
+      end
+    end else begin : g_carry
+      always_ff @(posedge stage_clk[k]) begin
+        mh_word <= mh_pipe[k-1];
+      end
     end
-    half_e_pipe[3] <= half_e_next;
-    zero_pipe[3] <= zero_next;
-    for (int k = 4; k <= 11; k++) begin
-      half_e_pipe[k] <= half_e_pipe[k-1];
-      zero_pipe[k] <= zero_pipe[k-1];
+
+    assign mh_pipe[k] = mh_word;
+  end
+
+  for (genvar k = 3; k <= 11; k++) begin : g_exponent
+    logic [3:0] half_e_word;
+    logic       zero_word;
+
+    if (k == 3) begin : g_input
+      always_ff @(posedge stage_clk[k]) begin
+        half_e_word <= half_e_next;
+        zero_word <= zero_next;
+      end
+    end else begin : g_carry
+      always_ff @(posedge stage_clk[k]) begin
+        half_e_word <= half_e_pipe[k-1];
+        zero_word <= zero_pipe[k-1];
+      end
     end
-    y0_pipe[4] <= y0_next;
-    for (int k = 5; k <= 9; k++) begin
-      y0_pipe[k] <= y0_pipe[k-1];
+
+    assign half_e_pipe[k] = half_e_word;
+    assign zero_pipe[k] = zero_word;
+  end
+
+  for (genvar k = 4; k <= 9; k++) begin : g_estimate
+    logic [14:0] y0_word;
+
+    if (k == 4) begin : g_input
+      always_ff @(posedge stage_clk[k]) begin
+        y0_word <= y0_next;
+      end
+    end else begin : g_carry
+      always_ff @(posedge stage_clk[k]) begin
+        y0_word <= y0_pipe[k-1];
+      end
     end
-    y1_pipe[10] <= y1_next;
-    y1_pipe[11] <= y1_pipe[10];
+
+    assign y0_pipe[k] = y0_word;
+  end
+
+  for (genvar k = 10; k <= 11; k++) begin : g_refined
+    logic [14:0] y1_word;
+
+    if (k == 10) begin : g_input
+      always_ff @(posedge stage_clk[k]) begin
+        y1_word <= y1_next;
+      end
+    end else begin : g_carry
+      always_ff @(posedge stage_clk[k]) begin
+        y1_word <= y1_pipe[k-1];
+      end
+    end
+
+    assign y1_pipe[k] = y1_word;
   end
 
   // Shared multipliers
   // Each one takes the operands of the one stage that holds a rotation this
-  // cycle. The product registers load every cycle and are read by the stage
-  // after the one that used them.
+  // cycle. A product register loads only in the cycles of its two stages and
+  // is read by the stage after the one that used it.
   logic        [15:0] m0_a;
   logic        [15:0] m0_b;
   logic signed [15:0] m1_a;
@@ -207,17 +290,49 @@ module qr_boundary (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Product clocks
+  logic m01_clk;
+  logic m2_clk;
+  logic m3_clk;
+
+  clock_gate u_m01_gate (
+    .clk     (clk),
+    .enable  (in_valid || valid[10]),
+    .scan_en (scan_en),
+    .gclk    (m01_clk)
+  );
+
+  clock_gate u_m2_gate (
+    .clk     (clk),
+    .enable  (valid[4] || valid[8]),
+    .scan_en (scan_en),
+    .gclk    (m2_clk)
+  );
+
+  clock_gate u_m3_gate (
+    .clk     (clk),
+    .enable  (valid[6] || valid[10]),
+    .scan_en (scan_en),
+    .gclk    (m3_clk)
+  );
+
+  always_ff @(posedge m01_clk) begin
     m0_product <= m0_a * m0_b;
     m1_product <= m1_a * m1_b;
+  end
+
+  always_ff @(posedge m2_clk) begin
     m2_product <= m2_a * m2_b;
+  end
+
+  always_ff @(posedge m3_clk) begin
     m3_product <= m3_a * m3_b;
   end
 
   // Stage 2: sum of squares
   logic [30:0] d;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     d <= m0_product[30:0] + m1_product[30:0];
   end
 
@@ -245,7 +360,7 @@ module qr_boundary (
   assign y0_next = rsqrt_entry(table_index);
 
   // Stage 6: a = rne(Y0*Y0, 15)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     a_value <= 15'(round_shift(33'(m2_product), 5'd14));
   end
 
@@ -255,7 +370,7 @@ module qr_boundary (
 
   assign b_value = 19'(round_shift(signed'({1'b0, m3_product}), 5'd13));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     eps <= 16'(19'sd32768 - b_value);
   end
 

@@ -55,24 +55,59 @@ module qr_rotator #(
   logic [LEVEL_BITS-1:0] transport_level [2];
   logic signed [15:0] transport_c [2];
   logic signed [15:0] transport_s [2];
+  logic               operand_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transport_valid[0] <= 1'b0;
       transport_valid[1] <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
       transport_valid[0] <= cs_valid;
       transport_valid[1] <= transport_valid[0];
+      operand_valid <= issue;
     end
   end
 
-  always_ff @(posedge clk) begin
-    transport_level[0] <= cs_level;
-    transport_c[0] <= cs_c;
-    transport_s[0] <= cs_s;
-    transport_level[1] <= transport_level[0];
-    transport_c[1] <= transport_c[0];
-    transport_s[1] <= transport_s[0];
+  // Each stage is a register of its own behind its own gate, since an array
+  // written under several gated clocks would be read as one memory.
+  for (genvar stage = 0; stage < 2; stage++) begin : g_transport
+    logic                  stage_clk;
+    logic [LEVEL_BITS-1:0] level_word;
+    logic signed    [15:0] c_word;
+    logic signed    [15:0] s_word;
+
+    if (stage == 0) begin : g_input
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (cs_valid),
+        .scan_en (scan_en),
+        .gclk    (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        level_word <= cs_level;
+        c_word <= cs_c;
+        s_word <= cs_s;
+      end
+    end else begin : g_carry
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (transport_valid[stage-1]),
+        .scan_en (scan_en),
+        .gclk    (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        level_word <= transport_level[stage-1];
+        c_word <= transport_c[stage-1];
+        s_word <= transport_s[stage-1];
+      end
+    end
+
+    assign transport_level[stage] = level_word;
+    assign transport_c[stage] = c_word;
+    assign transport_s[stage] = s_word;
   end
 
   // one pair per level
@@ -145,7 +180,19 @@ module qr_rotator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // In a QR pass the lanes load only behind a rotation in the operand flops.
+  // Outside it they load on every edge, because the rotator does not see
+  // when back-substitution or the filter presents operands.
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (operand_valid || !qr_mode),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       product_q[lane] <= 32'(mul_a[lane]) * 32'(mul_b[lane]);
     end

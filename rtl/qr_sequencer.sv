@@ -280,19 +280,62 @@ module qr_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    boundary_level_d[1] <= boundary_level;
-    boundary_last_d[1] <= boundary_last;
-    boundary_row_d[1] <= boundary_row;
-    for (int stage = 2; stage <= BOUNDARY_DELAY; stage++) begin
-      boundary_level_d[stage] <= boundary_level_d[stage-1];
-      boundary_last_d[stage] <= boundary_last_d[stage-1];
-      boundary_row_d[stage] <= boundary_row_d[stage-1];
+  // A stage of the delay line is read only while its valid is set, so each
+  // stage takes the clock only when the stage before it holds an operation.
+  // At 12 operations in a 70-cycle row this pays even for five flops.
+  for (genvar stage = 1; stage <= BOUNDARY_DELAY; stage++) begin : g_boundary_stage
+    logic                   shift_in;
+    logic                   stage_clk;
+    logic [COLUMN_BITS-1:0] level;
+    logic                   last;
+    logic             [7:0] row;
+
+    if (stage == 1) begin : g_first
+      assign shift_in = boundary_issue;
+    end else begin : g_next
+      assign shift_in = boundary_valid_d[stage-1];
     end
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (shift_in),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    if (stage == 1) begin : g_load
+      always_ff @(posedge stage_clk) begin
+        level <= boundary_level;
+        last <= boundary_last;
+        row <= boundary_row;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk) begin
+        level <= boundary_level_d[stage-1];
+        last <= boundary_last_d[stage-1];
+        row <= boundary_row_d[stage-1];
+      end
+    end
+
+    assign boundary_level_d[stage] = level;
+    assign boundary_last_d[stage] = last;
+    assign boundary_row_d[stage] = row;
   end
 
-  // x is 0 between operations, which is what back-substitution feeds the boundary unit
-  always_ff @(posedge clk) begin
+  // x is 0 between operations, which is what back-substitution feeds the
+  // boundary unit. The gate opens for an operation and the cycle after it,
+  // which clears x again, and in a core reset, which lasts at least two
+  // cycles and so leaves x at 0.
+  logic x_clk;
+
+  clock_gate u_x_gate (
+    .clk     (clk),
+    .enable  (boundary_issue || boundary_valid_d[1] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
     bnd_x <= (boundary_issue) ? x_boundary : 16'sd0;
   end
 
@@ -412,7 +455,16 @@ module qr_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic r_write_clk;
+
+  clock_gate u_r_write_gate (
+    .clk     (clk),
+    .enable  (rotator_valid_d[2]),
+    .scan_en (scan_en),
+    .gclk    (r_write_clk)
+  );
+
+  always_ff @(posedge r_write_clk) begin
     r_write_row <= rotator_level_d[2];
     r_write_column <= rotator_column_d[2];
     r_write_data <= rot_r_next;

@@ -5,7 +5,8 @@
 // word into the row as they return two cycles later. The four symbol
 // elements come from the training sequence or the first pass's decisions.
 // The row is held until the next request, and a request in mid-row drops
-// the reads still in flight.
+// the reads still in flight. Between rows the unit gate stops the clock of
+// every register outside the row itself.
 
 module row_builder #(
   parameter int T = 2
@@ -31,6 +32,21 @@ module row_builder #(
 
   localparam logic [1:0] LAST_TAP = 2'(T - 1);
 
+  logic [1:0] return_valid;
+  logic       reading;
+  logic       unit_clk;
+
+  // Unit gate
+  // It opens with the request, so the edge that takes row_req reaches the
+  // address, and stays open until the last tap has returned and row_valid
+  // is set.
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (!rst_n || row_req || reading || (return_valid != 2'b00)),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // Sample reads
   // An address at or beyond len is not read, and its elements are written
   // as 0 when its slot comes back.
@@ -38,13 +54,12 @@ module row_builder #(
   logic [8:0] first_address;
   logic [8:0] next_address;
   logic       in_range;
-  logic       reading;
   logic [1:0] tap;
 
   assign first_address = {1'b0, row_n} + {3'b000, lag};
   assign next_address = address - 9'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
     end else if (row_req) begin
@@ -54,7 +69,7 @@ module row_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (row_req) begin
       address <= first_address;
       in_range <= first_address < len;
@@ -70,11 +85,10 @@ module row_builder #(
   assign rd_addr = address[7:0];
 
   // Read return, two cycles after the read
-  logic [1:0] return_valid;
   logic [1:0] return_zero;
   logic [1:0] return_tap [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || row_req) begin
       return_valid <= 2'b00;
     end else begin
@@ -82,7 +96,7 @@ module row_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     return_zero <= {return_zero[0], !in_range};
     return_tap[0] <= tap;
     return_tap[1] <= return_tap[0];
@@ -137,13 +151,13 @@ module row_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (row_req) begin
       symbol_n <= row_n;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       symbol_load <= 1'b0;
     end else begin
@@ -185,7 +199,7 @@ module row_builder #(
     row_data[16*(4*T + 3) +: 16] <= minus[0] ? -amplitude : amplitude;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n || row_req) begin
       row_valid <= 1'b0;
     end else if (return_valid[1] && return_tap[1] == LAST_TAP) begin

@@ -177,6 +177,7 @@ module saic_eq #(
 
   sbuf_ram u_sbuf_p0_b0 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .wr_en   (sbuf_wr_en[0]),
     .wr_addr (sbuf_wr_addr),
     .wr_data (sbuf_wr_data),
@@ -187,6 +188,7 @@ module saic_eq #(
 
   sbuf_ram u_sbuf_p1_b0 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .wr_en   (sbuf_wr_en[1]),
     .wr_addr (sbuf_wr_addr),
     .wr_data (sbuf_wr_data),
@@ -197,6 +199,7 @@ module saic_eq #(
 
   sbuf_ram u_sbuf_p0_b1 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .wr_en   (sbuf_wr_en[2]),
     .wr_addr (sbuf_wr_addr),
     .wr_data (sbuf_wr_data),
@@ -207,6 +210,7 @@ module saic_eq #(
 
   sbuf_ram u_sbuf_p1_b1 (
     .clk     (core_clk),
+    .scan_en (scan_en),
     .wr_en   (sbuf_wr_en[3]),
     .wr_addr (sbuf_wr_addr),
     .wr_data (sbuf_wr_data),
@@ -323,12 +327,13 @@ module saic_eq #(
   );
 
   sram_64x64 u_xcorr_ram (
-    .clk   (core_clk),
-    .req   (xc_req),
-    .we    (xc_we),
-    .addr  (xc_addr),
-    .wdata (xc_wdata),
-    .rdata (xc_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .req     (xc_req),
+    .we      (xc_we),
+    .addr    (xc_addr),
+    .wdata   (xc_wdata),
+    .rdata   (xc_rdata)
   );
 
   // rows
@@ -427,12 +432,13 @@ module saic_eq #(
 
   // only the low byte of a survivor word is used
   sram_256x16 u_surv_ram (
-    .clk   (core_clk),
-    .req   (sv_req),
-    .we    (sv_we),
-    .addr  (sv_addr),
-    .wdata ({8'h00, sv_wdata}),
-    .rdata (surv_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .req     (sv_req),
+    .we      (sv_we),
+    .addr    (sv_addr),
+    .wdata   ({8'h00, sv_wdata}),
+    .rdata   (surv_rdata)
   );
 
   assign sv_rdata = surv_rdata[7:0];
@@ -469,12 +475,13 @@ module saic_eq #(
   );
 
   sram_256x32 u_soft_ram (
-    .clk   (core_clk),
-    .req   (sr_req),
-    .we    (sr_we),
-    .addr  (sr_addr),
-    .wdata (sr_wdata),
-    .rdata (sr_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .req     (sr_req),
+    .we      (sr_we),
+    .addr    (sr_addr),
+    .wdata   (sr_wdata),
+    .rdata   (sr_rdata)
   );
 
   // core status, a register so the register side reads a flop

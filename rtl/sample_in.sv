@@ -75,8 +75,22 @@ module sample_in (
   assign length_ok = count[0] & (count[8:0] >= 9'd299);
 
   // The sample is taken straight into a flop, because it arrives late
-  // from the pins, and derotated in the next cycle.
-  always_ff @(posedge clk) begin
+  // from the pins, and derotated in the next cycle. The held sample and the
+  // write port below are read only in the cycle after they load, so they
+  // take the clock only for a sample that is written.
+  logic hold;
+  logic held_clk;
+
+  assign hold = taking & ~count[9];
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (hold),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     held_data <= s_axis_tdata;
     held_quarter <= count[2:1];
     held_addr <= count[8:1];
@@ -87,7 +101,7 @@ module sample_in (
     if (!rst_n) begin
       held_write <= 1'b0;
     end else begin
-      held_write <= taking & ~count[9];
+      held_write <= hold;
     end
   end
 
@@ -117,7 +131,16 @@ module sample_in (
   end
 
   // buffer write port
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (held_write),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= held_addr;
     wr_data <= {rotated_q, rotated_i};
   end

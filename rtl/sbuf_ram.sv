@@ -1,5 +1,6 @@
 module sbuf_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -14,6 +15,7 @@ module sbuf_ram (
 
   sram_256x32 u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .req(wr_en | rd_en),
     .we(wr_en),
     .addr(addr),

@@ -71,7 +71,21 @@ module soft_out (
   assign write_accept = wr_valid && wr_ready;
   assign write_close  = write_accept && write_word == LAST_WORD;
 
-  always_ff @(posedge clk) begin
+  // Unit gate for the bookkeeping and the words on their way. The store is
+  // idle for most of a burst, and nothing below can change unless a word
+  // is offered or pending, a closed region is left to read, a read is in
+  // flight or a word waits on the stream.
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (wr_valid || write_pending || unread != 3'd0 || flight_valid || arrived_valid
+              || m_axis_tvalid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_region  <= '0;
       write_word    <= '0;
@@ -105,7 +119,7 @@ module soft_out (
     write_data <= wr_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (write_accept) begin
       slot[write_region] <= wr_slot;
     end
@@ -120,7 +134,7 @@ module soft_out (
   assign read_issue  = !write_pending && unread != 3'd0
                        && (3'(buffer_left) + 3'(flight_valid) + 3'(arrived_valid) <= 3'd2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       read_region   <= '0;
       read_word     <= '0;
@@ -147,7 +161,7 @@ module soft_out (
   end
 
   // last and slot of the words on their way
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_issue) begin
       flight_last <= read_word == LAST_WORD;
       flight_slot <= slot[read_region];
@@ -167,21 +181,57 @@ module soft_out (
   // output buffer
   assign buffer_push = arrived_valid && buffer_left != 2'd2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      buffer_count    <= '0;
-      buffer_entry[0] <= '0;
-      buffer_entry[1] <= '0;
+      buffer_count <= '0;
     end else begin
-      if (buffer_pop) begin
-        buffer_entry[0] <= buffer_entry[1];
-      end
-      if (buffer_push) begin
-        buffer_entry[buffer_left[0]] <= {arrived_last, arrived_slot, sr_rdata};
-      end
       buffer_count <= buffer_left + 2'(buffer_push);
     end
   end
+
+  // Each entry has a gate of its own, which also opens in a core reset. The
+  // enables come from flops only, a little wider than the loads, because a
+  // pop depends on m_axis_tready from the pin. The entries keep their load
+  // conditions for the extra cycles.
+  logic [35:0] head;
+  logic [35:0] tail;
+  logic        entry0_clk;
+  logic        entry1_clk;
+
+  clock_gate u_entry0_gate (
+    .clk     (clk),
+    .enable  (m_axis_tvalid || arrived_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (entry0_clk)
+  );
+
+  clock_gate u_entry1_gate (
+    .clk     (clk),
+    .enable  (arrived_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (buffer_push && buffer_left[0] == 1'b0) begin
+      head <= {arrived_last, arrived_slot, sr_rdata};
+    end else if (buffer_pop) begin
+      head <= tail;
+    end
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else if (buffer_push && buffer_left[0] == 1'b1) begin
+      tail <= {arrived_last, arrived_slot, sr_rdata};
+    end
+  end
+
+  assign buffer_entry[0] = head;
+  assign buffer_entry[1] = tail;
 
   assign m_axis_tvalid = buffer_count != 2'd0;
   assign m_axis_tlast  = buffer_entry[0][35];
@@ -195,7 +245,7 @@ module soft_out (
   assign read_done = read_issue && read_word == LAST_WORD;
   assign send_done = buffer_pop && m_axis_tlast;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       closed <= '0;
       unread <= '0;

@@ -1,5 +1,6 @@
 module sram_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -31,8 +32,24 @@ module sram_64x64 (
   );
 
   // The macro's clock-to-output takes most of the period, so its output
-  // goes straight into this flop. The macro holds A_DOUT between reads.
+  // goes straight into this flop. The macro changes A_DOUT only on a read,
+  // never on a write, so the flop takes the clock only in the cycle after a
+  // read.
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_issued <= req & ~we;
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= macro_dout;
   end
 

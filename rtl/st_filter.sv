@@ -1,7 +1,8 @@
 // Space-time filter y[n] = w . x(n) for symbols 3 to 147. Each row from the
 // row builder is held in a register that shifts down by four elements per
 // cycle, so the rotator's four lanes take T cycles per symbol. Outputs wait
-// in a two-entry queue while the detector stalls.
+// in a two-entry queue while the detector stalls. The control registers
+// sit behind a unit clock gate that is open from start until done clears.
 module st_filter #(
   parameter int T = 2
 ) (
@@ -73,7 +74,17 @@ module st_filter #(
   assign take = waiting && !first_request && !just_requested && row_valid && row_free && credit;
   assign row_req = first_request || (take && (taken_count != 8'(SYMBOLS - 1)));
 
-  always_ff @(posedge clk) begin
+  // unit gate
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || busy || done),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       first_request <= 1'b0;
@@ -89,7 +100,7 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start && !busy) begin
       row_n <= 8'(FIRST_N);
     end else if (row_req) begin
@@ -97,7 +108,7 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start && !busy) begin
       taken_count <= '0;
     end else if (take) begin
@@ -108,7 +119,7 @@ module st_filter #(
   // row register and multiply phases
   logic signed [15:0] row_q [TAPS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       computing <= 1'b0;
       phase <= '0;
@@ -191,7 +202,7 @@ module st_filter #(
   logic               acc_complete;
   logic signed [15:0] y_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
@@ -203,7 +214,7 @@ module st_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     product_first <= (phase == '0);
     product_last <= (phase == PHASE_BITS'(T - 1));
     sum_first <= product_first;
@@ -254,7 +265,7 @@ module st_filter #(
   assign y_data = queue[queue_head];
   assign pop = y_valid && y_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_head <= 1'b0;

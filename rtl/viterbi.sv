@@ -205,6 +205,19 @@ module viterbi (
   assign accept = y_valid && y_ready;
   assign start_load = (state == IDLE) && start;
 
+  // Unit gate for the registers without a gate of their own. It opens with
+  // the start pulse, so the first edge of the pass reaches them, and stays
+  // open until the done pulse, the symbol pipeline, the survivor request and
+  // the soft words have all cleared.
+  logic unit_clk;
+
+  clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (start || state != IDLE || done || stage != '0 || sv_req || soft_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
   // expected value shared by the table fill and the residuals
   logic         [3:0] ev_pattern;
   logic signed [15:0] ev_first;
@@ -221,7 +234,7 @@ module viterbi (
   assign residual   = sat16(19'(y_hold) - 19'(ev_first));
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     done <= 1'b0;
     if (!rst_n) begin
       state       <= IDLE;
@@ -357,7 +370,7 @@ module viterbi (
   end
 
   // symbol pipeline, stage k is k cycles after the symbol is taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
@@ -366,23 +379,28 @@ module viterbi (
   end
 
   // multiplier operands
+  logic operand_a_load;
+  logic operand_b_load;
   logic operand_a_clk;
   logic operand_b_clk;
 
+  assign operand_a_load = (state == PREP && prep_step >= 4'd3 && prep_step <= 4'd12)
+                          || (!reliability && (accept || stage[1]))
+                          || (reliability && (stage[1] || stage[2]));
+  assign operand_b_load = (state == PREP && prep_step >= 4'd3 && prep_step <= 4'd12)
+                          || (!reliability && accept)
+                          || (reliability && stage[1]);
+
   clock_gate u_operand_a_gate (
     .clk     (clk),
-    .enable  ((state == PREP && prep_step >= 4'd3 && prep_step <= 4'd12)
-              || (!reliability && (accept || stage[1]))
-              || (reliability && (stage[1] || stage[2]))),
+    .enable  (operand_a_load),
     .scan_en (scan_en),
     .gclk    (operand_a_clk)
   );
 
   clock_gate u_operand_b_gate (
     .clk     (clk),
-    .enable  ((state == PREP && prep_step >= 4'd3 && prep_step <= 4'd12)
-              || (!reliability && accept)
-              || (reliability && stage[1])),
+    .enable  (operand_b_load),
     .scan_en (scan_en),
     .gclk    (operand_b_clk)
   );
@@ -427,8 +445,44 @@ module viterbi (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Products
+  // A product changes only on the edge after one of its operands loads, so
+  // it takes the clock only then. The operand_b loads are a subset of the
+  // operand_a loads.
+  logic product0_due;
+  logic product1_due;
+  logic product0_clk;
+  logic product1_clk;
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      product0_due <= 1'b0;
+      product1_due <= 1'b0;
+    end else begin
+      product0_due <= operand_a_load;
+      product1_due <= operand_b_load;
+    end
+  end
+
+  clock_gate u_product0_gate (
+    .clk     (clk),
+    .enable  (product0_due),
+    .scan_en (scan_en),
+    .gclk    (product0_clk)
+  );
+
+  clock_gate u_product1_gate (
+    .clk     (clk),
+    .enable  (product1_due),
+    .scan_en (scan_en),
+    .gclk    (product1_clk)
+  );
+
+  always_ff @(posedge product0_clk) begin
     product0 <= operand_a0 * operand_b0;
+  end
+
+  always_ff @(posedge product1_clk) begin
     product1 <= operand_a1 * operand_b1;
   end
 
@@ -468,7 +522,7 @@ module viterbi (
 
   // Butterflies 0 to 3 follow each other, starting the cycle after the
   // symbol terms are loaded.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       valid_b <= 1'b0;
       valid_c <= 1'b0;
@@ -620,14 +674,14 @@ module viterbi (
   end
 
   // decision bits of the symbol, bit s for state s
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid_d) begin
       survivor[{1'b0, index_d}] <= decision[0];
       survivor[{1'b1, index_d}] <= decision[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       symbol_n <= '0;
     end else if (start_load) begin
@@ -640,7 +694,7 @@ module viterbi (
   // survivor store, written per symbol and read back by the traceback
   assign trace_issue = (state == TRACE) && (trace_addr >= LAST_READ);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sv_req   <= 1'b0;
       sv_we    <= 1'b0;
@@ -667,7 +721,7 @@ module viterbi (
 
   assign trace_start = (state == RUN) && valid_d && index_d == 2'd3 && symbol_n == LAST_SYMBOL;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       trace_addr  <= '0;
       read_pipe   <= '0;
@@ -719,7 +773,9 @@ module viterbi (
   assign decision_table = {108'd0, decisions};
   assign decision_bit   = decision_table[y_count + 8'd3];
 
-  always_ff @(posedge clk) begin
+  // The sign pipeline stops while the unit gate is shut. Its taps are read
+  // only in stages 5 and 7 of a symbol, and every edge of a pass reaches it.
+  always_ff @(posedge unit_clk) begin
     if (start_load) begin
       window <= '0;
     end else if (accept && reliability) begin
@@ -834,7 +890,7 @@ module viterbi (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage[6] && reliability) begin
       mag_negative <= lam[35];
       mag_large    <= !lam[35] && lam_above;
@@ -865,7 +921,7 @@ module viterbi (
   assign fifo_push      = stage[7] && reliability && data_symbol && byte_count == 2'd3;
   assign fifo_push_data = {soft_value, word_low};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       soft_n     <= '0;
       byte_count <= '0;
@@ -921,7 +977,7 @@ module viterbi (
     assign fifo_data[w] = entry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       fifo_last  <= '0;
       fifo_write <= 1'b0;

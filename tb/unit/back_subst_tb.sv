@@ -171,6 +171,17 @@ module back_subst_tb;
     wr_en = 2'b00;
   endtask
 
+  // done is a pulse of one cycle
+  logic done_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && done && done_before) begin
+      $display("ERROR: done high for two cycles");
+      errors++;
+    end
+    done_before <= rst_n && done;
+  end
+
   int cycles_max = 0;
 
   initial begin

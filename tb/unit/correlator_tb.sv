@@ -53,6 +53,7 @@ module correlator_tb;
 
   sbuf_ram u_sbuf_p0 (
     .clk(clk),
+    .scan_en(1'b0),
     .wr_en(load_en),
     .wr_addr(load_addr),
     .wr_data(load_data[0]),
@@ -63,6 +64,7 @@ module correlator_tb;
 
   sbuf_ram u_sbuf_p1 (
     .clk(clk),
+    .scan_en(1'b0),
     .wr_en(load_en),
     .wr_addr(load_addr),
     .wr_data(load_data[1]),
@@ -73,6 +75,7 @@ module correlator_tb;
 
   sram_64x64 u_xcorr_ram (
     .clk(clk),
+    .scan_en(1'b0),
     .req(bench_owns_store ? bench_req : xc_req),
     .we(bench_owns_store ? bench_we : xc_we),
     .addr(bench_owns_store ? bench_addr : xc_addr),

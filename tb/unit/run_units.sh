@@ -89,8 +89,8 @@ run reset_sync reset_sync - '^BENCH PASS$'
 build clock_gate clock_gate_tb "${KIT_FLAGS[@]}" rtl/clock_gate.sv "${CELLS[@]}" tb/unit/clock_gate_tb.sv
 run clock_gate clock_gate - '^BENCH PASS$'
 
-build sram sram_tb "${KIT_FLAGS[@]}" rtl/sram_256x32.sv rtl/sram_64x64.sv rtl/sram_256x16.sv rtl/sbuf_ram.sv \
-  "$SRAM_256X32" "$SRAM_64X64" "$SRAM_256X16" "$SRAM_CORE" tb/unit/sram_tb.sv
+build sram sram_tb "${KIT_FLAGS[@]}" rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_64x64.sv rtl/sram_256x16.sv rtl/sbuf_ram.sv \
+  "$SRAM_256X32" "$SRAM_64X64" "$SRAM_256X16" "$SRAM_CORE" "${CELLS[@]}" tb/unit/sram_tb.sv
 run sram sram - '^BENCH PASS$'
 
 gen sample_in tb/unit/sample_in_vectors.py --output "$VEC/sample_in"

@@ -80,6 +80,7 @@ module sample_in_tb;
   for (genvar buffer = 0; buffer < 4; buffer++) begin : g_buffer
     sbuf_ram u_sbuf (
       .clk(clk),
+      .scan_en(1'b0),
       .wr_en(wr_en[buffer]),
       .wr_addr(wr_addr),
       .wr_data(wr_data),

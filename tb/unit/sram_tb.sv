@@ -2,6 +2,7 @@
 module sram_tb;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   int   errors = 0;
 
   // 143 MHz
@@ -37,6 +38,7 @@ module sram_tb;
 
   sram_256x32 u_sram_256x32 (
     .clk(clk),
+    .scan_en(scan_en),
     .req(req),
     .we(we),
     .addr(addr),
@@ -46,6 +48,7 @@ module sram_tb;
 
   sram_64x64 u_sram_64x64 (
     .clk(clk),
+    .scan_en(scan_en),
     .req(req),
     .we(we),
     .addr(addr[5:0]),
@@ -55,6 +58,7 @@ module sram_tb;
 
   sram_256x16 u_sram_256x16 (
     .clk(clk),
+    .scan_en(scan_en),
     .req(req),
     .we(we),
     .addr(addr),
@@ -64,6 +68,7 @@ module sram_tb;
 
   sbuf_ram u_sbuf (
     .clk(clk),
+    .scan_en(scan_en),
     .wr_en(sbuf_wr_en),
     .wr_addr(addr),
     .wr_data(wdata[63:32]),

@@ -150,6 +150,17 @@ module st_filter_tb;
     end
   end
 
+  // done is a pulse of one cycle
+  logic done_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && done && done_before) begin
+      $display("ERROR: done high for two cycles");
+      errors++;
+    end
+    done_before <= rst_n && done;
+  end
+
   initial begin
     int cycles;
     int cycles_max;
