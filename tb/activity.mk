@@ -13,14 +13,14 @@ ACTIVITY_TOPS := saic_eq_tb gate_activity
 ACTIVITY_RUN := +test=workload
 ACTIVITY_GATES := tb/activity/gates.txt
 
-# Bad copy: a gate opened for the whole time its unit is busy, which the
-# testbench cannot see. With the boundary's stage gates in place, point it
-# at one of them (module qr_boundary, its instance name and occurrence).
+# Bad copy: boundary stage 5 opened for the whole time the QR sequencer or
+# back-substitution is busy, which the testbench cannot see. The stage gates
+# share one instance in a generate loop, so the new enable keeps the others.
 ACTIVITY_BAD_MODULE ?= qr_boundary
-ACTIVITY_BAD_GATE ?= u_out_gate
+ACTIVITY_BAD_GATE ?= u_gate
 ACTIVITY_BAD_OCCURRENCE ?= 1
-ACTIVITY_BAD_ENABLE ?= u_sequencer.busy || u_back_subst.busy
-ACTIVITY_BAD_PATH ?= u_eq_solver.u_boundary.u_out_gate
+ACTIVITY_BAD_ENABLE ?= (k == 5) ? (u_sequencer.busy || u_back_subst.busy) : stage_load[k]
+ACTIVITY_BAD_PATH ?= u_eq_solver.u_boundary.g_stage_gate[5].u_gate
 
 ACTIVITY_CELLS := $(foreach name,sg13g2_udp sg13g2_stdcell,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/$(name).v)
 ACTIVITY_BENCH := tb/sram_models.sv $(ACTIVITY_CELLS) tb/saic_eq_tb.sv tb/activity/gate_activity.sv

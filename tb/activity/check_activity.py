@@ -7,7 +7,7 @@ import re
 import sys
 
 GATE_LINE = re.compile(r"^ACTIVITY GATE (\S+) run (\d+) reset (\d+) unknown (\d+)\s*$")
-CLOCK_LINE = re.compile(r"^ACTIVITY CLOCK core_clk reset (\d+)\s*$")
+CLOCK_LINE = re.compile(r"^ACTIVITY CLOCK core_clk reset (\d+) run (\d+)\s*$")
 TABLE_LINE = re.compile(r"^(\S+)(?:\s+x\s+(.+?))?\s+(=|in)\s+(.+)$")
 INDEX = re.compile(r"\[([A-Za-z_]\w*)\]")
 FUNCTIONS = {"ceil": math.ceil, "floor": math.floor, "min": min, "max": max}
@@ -65,6 +65,7 @@ def read_table(path):
 def read_log(path, prefix, probe):
     gates = {}
     reset_clock = None
+    run_clock = None
     bench_passed = False
     if not os.path.isfile(path):
         raise SystemExit(f"{path}: no simulation log")
@@ -77,7 +78,7 @@ def read_log(path, prefix, probe):
                 match = CLOCK_LINE.match(line)
                 if not match:
                     raise SystemExit(f"{path}: line not understood: {line!r}")
-                reset_clock = int(match.group(1))
+                reset_clock, run_clock = int(match.group(1)), int(match.group(2))
             elif line.startswith("ACTIVITY GATE"):
                 match = GATE_LINE.match(line)
                 if not match:
@@ -87,7 +88,7 @@ def read_log(path, prefix, probe):
                     raise SystemExit(f"{path}: gate {name} is not below {prefix}")
                 name = name[len(prefix):-len(probe) - 1]
                 gates[name] = tuple(int(match.group(k)) for k in (2, 3, 4))
-    return gates, reset_clock, bench_passed
+    return gates, reset_clock, run_clock, bench_passed
 
 
 def main():
@@ -103,9 +104,17 @@ def main():
 
     quantities = read_quantities(arguments.quantities)
     table = read_table(arguments.gates)
-    gates, reset_clock, bench_passed = read_log(arguments.log, arguments.prefix, arguments.probe)
+    gates, reset_clock, run_clock, bench_passed = read_log(arguments.log, arguments.prefix, arguments.probe)
     bursts = quantities["bursts"]
     problems = []
+
+    # The run's length out of reset is set by the testbench, not by any gate.
+    if run_clock is None:
+        problems.append("no core_clk count in the log")
+    elif "run_edges" in quantities:
+        problems.append("run_edges is a generated quantity, it must come from the log")
+    else:
+        quantities["run_edges"] = run_clock
 
     if not bench_passed:
         problems.append("the testbench run did not end in BENCH PASS")
@@ -167,7 +176,7 @@ def main():
     for gate in differing:
         problems.append(f"{gate} differs from its expected count")
     print(f"{len(gates)} gates, {agreeing} as expected, {len(differing)} differ, "
-          f"{bursts} bursts, core_clk edges in reset {reset_clock}")
+          f"{bursts} bursts, core_clk edges in reset {reset_clock}, out of reset {run_clock}")
     for problem in problems:
         print(f"  {problem}")
 

@@ -1,18 +1,20 @@
 // Edge counts of every clock gate over a testbench run
 
 // Second top beside the testbench. It names the design's functional core
-// reset for the probes and counts the core clock edges seen in reset.
+// reset for the probes and counts the core clock edges in and out of reset.
 module gate_activity;
 
   wire core_clk = saic_eq_tb.core_clk;
   wire reset_n = saic_eq_tb.dut.core_rst_sync_n;
   int reset_edges = 0;
+  int run_edges = 0;
 
   always @(posedge core_clk) begin
     if (reset_n === 1'b0) reset_edges++;
+    else if (reset_n === 1'b1) run_edges++;
   end
 
-  final $display("ACTIVITY CLOCK core_clk reset %0d", reset_edges);
+  final $display("ACTIVITY CLOCK core_clk reset %0d run %0d", reset_edges, run_edges);
 
 endmodule
 
