@@ -75,22 +75,14 @@ module sample_in (
   assign length_ok = count[0] & (count[8:0] >= 9'd299);
 
   // The sample is taken straight into a flop, because it arrives late
-  // from the pins, and derotated in the next cycle. The held sample and the
-  // write port below are read only in the cycle after they load, so they
-  // take the clock only for a sample that is written.
+  // from the pins, and derotated in the next cycle. These flops stay on the
+  // free clock: a gate's enable would come from s_axis_tvalid, which
+  // arrives 3.1 ns into the cycle, at a gate clocked ahead of its flops.
   logic hold;
-  logic held_clk;
 
   assign hold = taking & ~count[9];
 
-  clock_gate u_held_gate (
-    .clk     (clk),
-    .enable  (hold),
-    .scan_en (scan_en),
-    .gclk    (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
+  always_ff @(posedge clk) begin
     held_data <= s_axis_tdata;
     held_quarter <= count[2:1];
     held_addr <= count[8:1];

@@ -234,7 +234,11 @@ module viterbi (
   assign residual   = sat16(19'(y_hold) - 19'(ev_first));
 
   // control
-  always_ff @(posedge unit_clk) begin
+  // These flops stay on the free clock. prep_step and state launch the
+  // operand preparation, the detector's deepest path, and behind the unit
+  // gate synthesis timed that path from a later clock and grew the
+  // detector by some 700 cells.
+  always_ff @(posedge clk) begin
     done <= 1'b0;
     if (!rst_n) begin
       state       <= IDLE;
