@@ -49,18 +49,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
-# The constraints hold test_mode at 0, which cuts the raw reset pins off the
-# test arm of each reset synchronizer's bypass mux in the sign-off timer.
-# gatesyn's estimate still times that arm, from axi_rst_n to the gated
-# AXI4-Lite readies, as the block's latest path, and then keeps a build of
-# lower effort with about 500 more cells. The same cut, stated again as
-# false paths through the test arm, is for synthesis only.
-set_false_path -through [get_pins u_axi_reset.u_bypass/A1]
-set_false_path -through [get_pins u_core_reset.u_bypass/A1]
-
 # Buffer trees as the layout keeps them: the flow removes no synthesis
-# buffers, so none is built as a stand-in for placement to replace.
-set_layout_estimate -figures {hand_over 0}
+# buffers, so none is built as a stand-in for placement to replace. The
+# flow buffers every port with sg13g2_buf_2, where the estimate would take
+# the smallest buffer at the outputs.
+set_layout_estimate -figures {hand_over 0} -port_buffer sg13g2_buf_2
 
 # The highest effort: about 5% fewer cells than the default effort on this
 # design, for about four minutes of run time
