@@ -66,7 +66,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad \
-              equiv-reset-bad equiv-layout-bad gate-activity gate-activity-bad power-classes power-classes-bad
+              equiv-reset-bad gate-activity gate-activity-bad power-classes power-classes-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))

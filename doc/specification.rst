@@ -855,92 +855,127 @@ first burst (design review G5).
 Clock gates
 ~~~~~~~~~~~
 
-Every group of 16 or more flops that loads under one enable is clocked
-through its own ``clock_gate`` instance, the wrapper of the kit's latch
-gate ``sg13g2_slgcp_1``. The gate takes the group's write enable, and its
-flops load on every edge that it passes, with no enable multiplexer. The
-test enable of every gate is the port ``scan_en``, passed down to every
-unit that holds a gate, so that shift reaches every flop. Synthesis adds
-no gates of its own. At T = 2 there are 214 gates in front of 5,413 flops,
-all on ``core_clk``:
+Every register group on ``core_clk`` takes the clock only in the cycles in
+which it can load. The group is clocked through its own ``clock_gate``
+instance, the wrapper of the kit's latch gate ``sg13g2_slgcp_1``, and its
+flops load on every edge that the gate passes, with no enable multiplexer.
+A pipeline stage is enabled by the valid of the stage before it, so the
+QR boundary's eleven stages each pass one edge for every rotation that the
+boundary starts (2,038 a burst at T = 2) and stay shut in between. The
+units that are idle for whole phases (correlator, row builder,
+back-substitution, filter, detector and soft output) have a unit gate for
+their registers that have no gate of their own: counters, state and small
+groups. A unit gate opens on the unit's start, so the first edge of the
+phase reaches those registers, and stays open while the unit is busy and
+for the edge that clears its done flag.
 
-================  ==============================================  =====  ==============
-unit              registers                                       gates  flops per gate
-================  ==============================================  =====  ==============
-``r_regfile``     ``word`` of each stored entry                   78     16
-``r_regfile``     ``rd_data``, one gate per read port             3      16
-``qr_sequencer``  ``buffer``, one gate per element                48     16
-``qr_sequencer``  ``row_count``, ``base_n``, ``diag_value``       1      28
-``qr_sequencer``  ``residual``                                    1      16
-``qr_boundary``   ``out_c``, ``out_s``, ``out_rho``, ``out_y1``,  1      69
+Every gate hangs on the main tree beside the others, never behind another
+gate, so every flop is exactly one gate deep and the tree reaches all of
+them at the same depth. A unit gate therefore does not hold the unit's
+fine gates shut; their own enables keep them shut while the unit is idle.
+Registers with a synchronous reset join gates whose enable includes the
+reset, so every such gate is open during a core reset and the resets act
+as before. The test enable of every gate is the port ``scan_en``, passed
+down to every unit that holds a gate, so that shift reaches every flop
+through its one gate; in capture the gates follow their function.
+Synthesis adds no gates of its own.
+
+A gate samples its enable at a clock that runs ahead of its flops by its
+own delay and the leaf buffer below it (about 0.5 ns at the slow corner),
+so every enable comes from flops, or from a shallow expression of flops,
+near the gate. The sample input's held transfer stays on the free clock,
+since its enable would come from ``s_axis_tvalid``, which arrives 3.1 ns
+into the cycle. The row builder's unit gate takes the filter's row request,
+a compare of flops in the filter. The clock report lists the setup and
+hold of every enable.
+
+At T = 2 there are 276 gates in front of 7,969 of the 8,339 flops:
+
+================  =====================================================  =====  ===============
+unit              registers                                              gates  flops per gate
+================  =====================================================  =====  ===============
+``r_regfile``     ``word`` of each stored entry                          78     16
+``r_regfile``     ``rd_data``, one gate per read port                    3      16
+``qr_sequencer``  ``buffer``, one gate per element                       48     16
+``qr_sequencer``  boundary delay line, one gate per stage                13     5
+``qr_sequencer``  ``row_count``, ``base_n``, ``diag_value``              1      28
+``qr_sequencer``  ``residual``; ``bnd_x``; rotator write-back            3      16, 16, 24
+``qr_boundary``   pipeline stages 1 to 11, on ``in_valid`` and           11     20 to 84
+                  ``valid[1]`` to ``valid[10]``
+``qr_boundary``   shared products M0 and M1, M2, M3, each on the         3      64, 32, 32
+                  valids of the two stages that use it
+``qr_boundary``   ``out_c``, ``out_s``, ``out_rho``, ``out_y1``,         1      69
                   ``out_e``, ``out_zero``
-``qr_rotator``    ``level_c``, ``level_s``, one gate per level    11     32
-``qr_rotator``    ``c_operand``, ``s_operand``, ``x_operand``     1      48
-``back_subst``    ``recip_y1_q``, ``recip_half_e_q`` per row      11     20
-``back_subst``    ``u_q``, one gate per unknown                   11     16
-``back_subst``    ``u_operand``                                   1      16
-``back_subst``    ``acc``                                         1      40
-``back_subst``    ``an``, ``y1_operand``                          1      32
-``st_filter``     ``row_q`` 0 to 3, loaded and shifted            1      64
-``st_filter``     ``row_q`` 4 to 7, loaded only                   1      64
-``st_filter``     ``sum_q``                                       1      36
-``st_filter``     ``acc``                                         1      36
-``st_filter``     ``queue``, one gate per entry                   2      16
-``row_builder``   ``row_data`` of the antennas, one gate per tap  2      64
-``row_builder``   ``row_data`` of the symbols                     1      64
-``viterbi``       ``row_shift``, ``channel`` and the amplitude    1      56
-``viterbi``       ``p1`` to ``p3``                                1      48
-``viterbi``       ``lam_base``                                    1      36
-``viterbi``       ``E2`` table, one gate per pair of entries      8      62
-``viterbi``       ``operand_a0``                                  1      16
-``viterbi``       ``operand_b0``, ``operand_a1``, ``operand_b1``  1      48
-``viterbi``       ``p1y``                                         1      32
-``viterbi``       symbol terms ``term_t0`` to ``term_u1``         1      132
-``viterbi``       ``mu``                                          1      88
-``viterbi``       ``candidate``                                   1      104
-``viterbi``       path metrics, one gate per butterfly            4      52
-``viterbi``       ``metric_held``                                 1      26
-``viterbi``       ``decided``                                     1      145
-``viterbi``       ``y_hold``                                      1      16
-``viterbi``       ``finished``, ``acc_a`` to ``acc_c``            1      132
-``viterbi``       ``projection``                                  1      33
-``viterbi``       ``lam``                                         1      36
-``viterbi``       ``word_low``                                    1      24
-``viterbi``       output buffer, one gate per word                2      32
-``sample_in``     descriptor of each bank                         2      29
-``correlator``    ``best_energy``, ``best_lag``                   1      39
-``eq_control``    burst descriptor copy                           1      35
-``eq_control``    ``blind_residual``                              1      16
-``soft_out``      ``write_addr``, ``write_data``                  1      40
-================  ==============================================  =====  ==============
+``qr_rotator``    ``level_c``, ``level_s``, one gate per level           11     32
+``qr_rotator``    transport stages                                       2      36
+``qr_rotator``    ``c_operand``, ``s_operand``, ``x_operand``            1      48
+``qr_rotator``    products, on an issue or outside a QR pass             1      128
+``back_subst``    ``recip_y1_q``, ``recip_half_e_q`` per row             11     20
+``back_subst``    ``u_q``, one gate per unknown                          11     16
+``back_subst``    ``u_operand``, ``acc``, ``an`` and ``y1_operand``      3      16, 40, 32
+``back_subst``    unit gate                                              1      97
+``st_filter``     ``row_q`` 0 to 3, loaded and shifted                   1      64
+``st_filter``     ``row_q`` 4 to 7, loaded only                          1      64
+``st_filter``     ``sum_q``, ``acc``                                     2      36
+``st_filter``     ``queue``, one gate per entry                          2      16
+``st_filter``     unit gate                                              1      43
+``row_builder``   ``row_data`` of the antennas, one gate per tap         2      64
+``row_builder``   ``row_data`` of the symbols                            1      64
+``row_builder``   unit gate                                              1      31
+``correlator``    accumulators, one gate per lag                         4      84
+``correlator``    read address, samples, store write data                3      18, 64, 64
+``correlator``    squaring pipeline: operand, product, energy            3      16, 32, 33
+``correlator``    ``best_energy``, ``best_lag``                          1      39
+``correlator``    unit gate                                              1      92
+``viterbi``       preparation: settings, products, ``lam_base``,         11     36 to 62
+                  ``E2`` table (8)
+``viterbi``       operands and products of the two multipliers           4      16 to 48
+``viterbi``       symbol stages: ``p1y``, terms, ``mu``, ``candidate``   4      32 to 132
+``viterbi``       path metrics, one gate per butterfly                   4      52
+``viterbi``       ``metric_held``, ``decided``, ``y_hold``               3      26, 145, 16
+``viterbi``       ``finished`` and accumulators, ``projection``,         5      24 to 132
+                  ``lam``, ``word_low``, output buffer (2)
+``viterbi``       unit gate                                              1      114
+``sample_in``     descriptor of each bank                                2      29
+``sample_in``     buffer write                                           1      40
+``soft_out``      ``write_addr``, ``write_data``                         1      40
+``soft_out``      output buffer, one gate per entry                      2      36
+``soft_out``      unit gate                                              1      47
+``eq_control``    burst descriptor copy; ``blind_residual``              2      35, 16
+``eq_control``    pass settings; ``RESULT``                              2      21, 32
+SRAM wrappers     read data, on a read issued the cycle before           7      8 to 64
+================  =====================================================  =====  ===============
 
-The flop counts are those of the synthesized netlist, which drops the
-constant bit 0 of ``out_e``.
+The flop counts are those of the synthesized netlist. The 370 flops without
+a gate are the two reset synchronizers, the event handshakes between the
+clocks and the AXI4-Lite registers on ``axi_clk``, valid and state flags
+with a reset (``valid`` of the boundary, the transport valids of the
+rotator, the read flags of the SRAM wrappers), the sequencer's, sample
+input's and control's counters, state and small groups, which load in most
+cycles of their phase or hold fewer flops than a gate pays for, the sample
+input's held transfer (above), and the detector's state and step and
+symbol counters. Those launch the operand preparation, the detector's
+deepest path; behind the unit gate, synthesis timed that path from a later
+clock and built the detector some 700 cells larger.
 
 The size of 16 flops comes from the clock tree rather than from the cell.
 A gate has 30.8 um2 against the 18.1 um2 of the two-input multiplexer that
 it saves at each flop, so it pays in area from two flops. At the typical
 corner it spends about 22 fJ a cycle at its clock pin, against 25 to 35 fJ
-that a holding ``sg13g2_dfrbpq_1`` spends on each clock edge, so it pays in
-power from one flop that is mostly idle. The cost that grows as groups get
-smaller is the gate as a node of the tree: it samples its enable at a
-clock that runs ahead of its flops by its own delay (0.11 to 0.29 ns at
-the slow corner for loads of 1 to 39 fF) plus the leaf buffer below it,
-and every gate is one more branch that the tree builder must balance, in
-leaf clusters of at most 8 sinks. Below 16 flops the 2.0 netlist has 152
-flops in small enable groups without a reset, such as the detector's
-decision byte and soft magnitude, descriptor fields of the sample input
-and the soft output, and counters and addresses in the filter, sequencer,
-back-substitution and row builder. They keep their multiplexers, so every
-gate drives at least two leaf clusters.
+that a flop spends on each clock edge that reaches it, so it pays in power
+from one flop that is mostly idle. The cost that grows as groups get
+smaller is the gate as a node of the tree: every gate is one more branch
+that the tree builder must balance, in leaf clusters of at most 8 sinks,
+the cell library's fanout limit. Groups below 16 flops therefore keep their
+multiplexers, or, inside a unit that is idle for whole phases, join its
+unit gate. Two kinds are gated below the size: the boundary delay line of
+the sequencer, whose 13 stages of 5 flops are each open 2,016 of the
+15,746 cycles of a burst, and the survivor memory's read data (8 flops),
+which is read 284 cycles a burst.
 
-Registers that are written before they are read carry no reset, so they
-join gate groups, while control flops and handshakes keep the synchronous
-reset. In the 2.0 netlist 412 flops have both an enable and a synchronous
-reset, 77 of them in the detector, all of them counters, state, valid
-flags, pointers or registers whose reset value the interface specifies.
-They keep their multiplexers, because a gate in front of them would also
-have to open during the reset.
+Every gate is held to the exact number of edges a burst that the schedule
+gives it by the gate activity bench (Testbench of ``saic_eq``, section Clock gate
+activity), since a gate that stays open changes only power.
 
 Memories
 --------

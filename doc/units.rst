@@ -2,7 +2,8 @@ Units of ``saic_eq``
 ====================
 
 The top ``saic_eq`` holds the units below, one module per file in
-``rtl/``. They are those of release 3.0, whose function is that of 2.1. All core units run on ``core_clk`` and take the core's functional
+``rtl/``. They are those of release 4.0, whose function is that of 3.1,
+with the clock gates of the specification, section Clock gates. All core units run on ``core_clk`` and take the core's functional
 reset ``rst_n``, which is synchronous and active low. ``axil_regs`` runs on
 ``axi_clk`` with the AXI domain's reset. Every unit is written for the
 parameter ``T`` (taps per virtual antenna, 1 to 3), with ``N = 4T + 4``.
@@ -55,13 +56,15 @@ synchronizer releases.
 ``sg13g2_slgcp_1``.
 
 Memory wrappers ``sram_256x32``, ``sram_64x64``, ``sram_256x16``: ports
-``clk``, ``req``, ``we``, ``addr``, ``wdata``, ``rdata``. A request with
-``we`` at 0 is a read. ``rdata`` is the wrapper's flop, which takes
-``A_DOUT`` at every edge with no logic in front, so the data of a read
-presented in cycle ``t`` is on ``rdata`` in cycle ``t + 2`` and stays until
-the next read. Writes are whole words.
+``clk``, ``scan_en``, ``req``, ``we``, ``addr``, ``wdata``, ``rdata``. A
+request with ``we`` at 0 is a read. ``rdata`` is the wrapper's flop, which
+takes ``A_DOUT`` with no logic in front at the edge after a read, through a
+clock gate opened by a flag of the read, so the data of a read presented in
+cycle ``t`` is on ``rdata`` in cycle ``t + 2`` and stays until the next
+read. The macro's output changes only on a read. Writes are whole words.
 
-``sbuf_ram`` wraps one sample buffer (``sram_256x32``) with a write port
+``sbuf_ram`` wraps one sample buffer (``sram_256x32``, with ``scan_en``
+passed to it) with a write port
 (``wr_en``, ``wr_addr``, ``wr_data``) for ``sample_in`` and a read port
 (``rd_en``, ``rd_addr``, ``rd_data``) for the equalizer. The two are never
 used in the same cycle, because a bank is either filling or handed over,

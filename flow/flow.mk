@@ -395,11 +395,12 @@ clock-report-macro-bad:
 	fi
 
 # Worst setup paths of the final layout with the sign-off run's slow
-# extraction, each cell with its place, and the QR boundary's path that
-# bound releases 2.0 and 2.1
+# extraction, each cell with its place, the QR boundary's path that bound
+# releases 2.0 and 2.1, and the sample buffers' bank select, second in 3.0
 .PHONY: worst-paths
 WORST_PATHS_FILE ?= $(REPORTS_DIR)/worst_paths.rpt
-WORST_PATHS_NAMED := {u_eq_solver.u_boundary.valid\[10\]$$_SDFF_PP0_} {u_eq_solver.u_boundary.m3_product\[25\]$$_DFF_P_}
+WORST_PATHS_NAMED := {u_eq_solver.u_boundary.valid\[10\]$$_SDFF_PP0_} {u_eq_solver.u_boundary.m3_product\[25\]$$_DFF_P_} \
+    {u_eq_control.bank_select$$_SDFFE_PP0P_} {u_row_builder.row_data\[62\]$$_DFF_P_}
 
 worst-paths:
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
