@@ -45,7 +45,7 @@ signoff-ci:
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist with its bad
 # case in reset, and the early sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci gate-activity gate-activity-bad ci-flow equiv equiv-reset-bad early
+CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci gate-activity gate-activity-bad gate-activity-mutants ci-flow equiv equiv-reset-bad early
 
 ci:
 	@passed=0; failed=0; \
@@ -66,7 +66,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad \
-              equiv-reset-bad gate-activity gate-activity-bad power-classes power-classes-bad
+              equiv-reset-bad gate-activity gate-activity-bad gate-activity-mutants power-classes power-classes-bad
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))

@@ -36,7 +36,7 @@ activity_run = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/activity/quantities.py $(1
       echo "simulation exit $$?, see $(1)/sim.log"; } && \
     grep -E '^(BENCH|FIGURE)' $(1)/sim.log
 
-.PHONY: gate-activity gate-activity-bad
+.PHONY: gate-activity gate-activity-bad gate-activity-mutants
 
 gate-activity:
 	@rm -rf $(ACTIVITY_BUILD)/$@ && mkdir -p $(ACTIVITY_BUILD)/$@
@@ -52,3 +52,26 @@ gate-activity-bad:
 	    --enable '$(ACTIVITY_BAD_ENABLE)' --list $(ACTIVITY_BUILD)/$@/design.f
 	@$(call activity_run,$(ACTIVITY_BUILD)/$@,$(ACTIVITY_BUILD)/$@/design.f)
 	@$(call activity_check,$(ACTIVITY_BUILD)/$@,--expect-fail $(ACTIVITY_BAD_PATH))
+
+# $(call activity_bad,DIR,CHANGE,GATE_PATH): the bench on a changed copy of the
+# RTL must pass while the count of GATE_PATH alone differs
+define activity_bad
+rm -rf $(1) && mkdir -p $(1)
+PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/activity/stick_gate.py $(1)/rtl --design $(DESIGN_JSON) $(2) --list $(1)/design.f
+$(call activity_run,$(1),$(1)/design.f)
+$(call activity_check,$(1),--expect-fail $(3))
+endef
+
+# Mutants of the sign-off's draw of 4.0 that change power alone and survive
+# the testbench: 94, the read flag of the correlation store's wrapper set on
+# a write as well, 110, that flag stuck at 1, and 26, the valid bit of the
+# correlator's squaring pipeline stuck at 1 where its second stage is
+# written. This bench is their test.
+gate-activity-mutants:
+	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/94,--module sram_64x64 \
+	    --replace 'read_issued <= req & ~we;' 'read_issued <= ~we;',u_xcorr_ram.u_read_gate)
+	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/110,--module sram_64x64 --gate u_read_gate --enable "1'b1",\
+	    u_xcorr_ram.u_read_gate)
+	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/26,--module correlator \
+	    --replace 'square_delay[1] <= square_delay[0];' 'square_delay[1] <= square_delay[0] | 4;',\
+	    u_correlator.u_operand_gate$(comma)u_correlator.u_product_gate$(comma)u_correlator.u_energy_gate)

@@ -98,8 +98,8 @@ def main():
     parser.add_argument("--gates", required=True)
     parser.add_argument("--prefix", default="saic_eq_tb.dut.")
     parser.add_argument("--probe", default="u_activity_probe")
-    parser.add_argument("--expect-fail", metavar="GATE",
-                        help="a bad copy: pass only when this gate differs and the testbench passed")
+    parser.add_argument("--expect-fail", metavar="GATE[,GATE...]",
+                        help="a bad copy: pass only when these gates and no others differ and the testbench passed")
     arguments = parser.parse_args()
 
     quantities = read_quantities(arguments.quantities)
@@ -181,13 +181,16 @@ def main():
         print(f"  {problem}")
 
     if arguments.expect_fail:
-        caught = arguments.expect_fail in differing
-        others = [problem for problem in problems if arguments.expect_fail not in problem]
+        expected = arguments.expect_fail.split(",")
+        caught = all(gate in differing for gate in expected)
+        others = [problem for problem in problems if not any(gate in problem for gate in expected)]
+        names = ", ".join(expected)
         if caught and bench_passed and not others:
-            print(f"GATE ACTIVITY FAIL on {arguments.expect_fail}, as the bad copy must, while the testbench passed")
+            print(f"GATE ACTIVITY FAIL on {names}, as the bad copy must, while the testbench passed")
             return 0
-        print(f"GATE ACTIVITY bad copy not caught as such: {arguments.expect_fail} "
-              f"{'differs' if caught else 'does not differ'}, testbench {'passed' if bench_passed else 'failed'}")
+        print(f"GATE ACTIVITY bad copy not caught as such: {names} "
+              f"{'differ' if caught else 'do not all differ'}, testbench {'passed' if bench_passed else 'failed'}"
+              + (f", other problems: {len(others)}" if others else ""))
         return 1
     if problems:
         print(f"GATE ACTIVITY FAIL ({len(problems)} problems)")

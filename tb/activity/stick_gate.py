@@ -1,4 +1,5 @@
-"""Copy of the RTL in which one clock gate takes another enable."""
+"""Copy of the RTL in which one clock gate takes another enable, or one line of
+a module is written otherwise."""
 
 import argparse
 import json
@@ -26,15 +27,31 @@ def enable_span(text, start):
     return None
 
 
+def new_enable(text, path, arguments):
+    """The text with the gate's enable replaced, and a line saying what changed."""
+    instances = [match.end() for match in re.finditer(rf"\bclock_gate\s+{re.escape(arguments.gate)}\s*\(", text)]
+    if len(instances) < arguments.occurrence:
+        raise SystemExit(f"{path}: {len(instances)} clock_gate {arguments.gate}, "
+                         f"occurrence {arguments.occurrence} asked for")
+    span = enable_span(text, instances[arguments.occurrence - 1])
+    if span is None:
+        raise SystemExit(f"{path}: no enable on clock_gate {arguments.gate}")
+    old = " ".join(text[span[0]:span[1]].split())
+    text = text[:span[0]] + arguments.enable + text[span[1]:]
+    return text, f"{arguments.gate}: enable ({old}) replaced by ({arguments.enable})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", help="folder of the copy")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--module", required=True, help="module that holds the gate")
-    parser.add_argument("--gate", required=True, help="instance name of the clock_gate")
+    parser.add_argument("--gate", help="instance name of the clock_gate")
     parser.add_argument("--occurrence", type=int, default=1,
                         help="which instance of that name in the module's file, from 1")
-    parser.add_argument("--enable", required=True, help="the new enable expression")
+    parser.add_argument("--enable", help="the new enable expression")
+    parser.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"),
+                        help="text of the module's file to write otherwise, found exactly once")
     parser.add_argument("--list", required=True, help="file list of the copy to write")
     arguments = parser.parse_args()
 
@@ -46,15 +63,16 @@ def main():
 
     with open(source[0]) as handle:
         text = handle.read()
-    instances = [match.end() for match in re.finditer(rf"\bclock_gate\s+{re.escape(arguments.gate)}\s*\(", text)]
-    if len(instances) < arguments.occurrence:
-        raise SystemExit(f"{source[0]}: {len(instances)} clock_gate {arguments.gate}, "
-                         f"occurrence {arguments.occurrence} asked for")
-    span = enable_span(text, instances[arguments.occurrence - 1])
-    if span is None:
-        raise SystemExit(f"{source[0]}: no enable on clock_gate {arguments.gate}")
-    old = " ".join(text[span[0]:span[1]].split())
-    text = text[:span[0]] + arguments.enable + text[span[1]:]
+    if arguments.replace:
+        old_text, new_text = arguments.replace
+        if text.count(old_text) != 1:
+            raise SystemExit(f"{source[0]}: '{old_text}' found {text.count(old_text)} times, not once")
+        text = text.replace(old_text, new_text)
+        change = f"'{old_text}' written as '{new_text}'"
+    elif arguments.gate and arguments.enable:
+        text, change = new_enable(text, source[0], arguments)
+    else:
+        raise SystemExit("either --gate with --enable, or --replace")
 
     if os.path.exists(arguments.output):
         shutil.rmtree(arguments.output)
@@ -70,8 +88,7 @@ def main():
         copies.append(target)
     with open(arguments.list, "w") as handle:
         handle.write("\n".join(copies) + "\n")
-    print(f"{arguments.module}.{arguments.gate}: enable ({old}) replaced by ({arguments.enable}) "
-          f"in {os.path.join(arguments.output, os.path.basename(source[0]))}")
+    print(f"{arguments.module}: {change} in {os.path.join(arguments.output, os.path.basename(source[0]))}")
     return 0
 
 
