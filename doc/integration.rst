@@ -9,24 +9,25 @@ outline is an L in a bounding box of 1,972 x 1,479 um (2,916,588 um2),
 whose north-east notch belongs to the transceiver's receive ADC (section
 Pins).
 
-These notes describe release 3.0. It has the function of release 2.1
-(specification, section Events between the clocks) and is rebuilt from
-synthesis into the same chip slot: ports, outline, pin shapes, layers and
-pin order are those of 2.1 and 2.0, which the sign-off command's
-``frozen`` check holds against the routed 2.1 layout. The SRAMs stand
-where they stood. New in 3.0 are spare cells (section Spare cells), the
-block's own metal fill with the L on prBoundary (section Fill and
-density), and SRAM clock pins within 0.3 ns of the register mean. The
-scan chains changed length (section Scan), and every timing figure is
-the rebuilt layout's.
+These notes describe release 4.0. Its function at the ports is that of
+release 3.1, cycle for cycle. Inside the block, the clock of every register
+group is gated in the cycles in which the group cannot load, to save power
+(specification, section Clock gates, and section Power below). Release 4.0
+is rebuilt from synthesis into the same chip slot. Its ports, outline, pins
+and pin order are those of 3.1, and the sign-off command's ``frozen`` check
+holds them against the routed 3.1 layout. The SRAMs stand where they stood.
+The spare cells are placed afresh, fill and density follow the rules of
+3.0, and every layer is routed anew, so the scan chains, the clock trees
+and every timing and power figure are new.
 
-The figures come from the 3.0 record run, ``make signoff
-SIGNOFF_FLAGS=--record`` on commit ``e422c91`` (sign-off folder
+Release 3.1 made the AXI4-Lite port wait for the end of an AXI reset with
+a metal-only change on spare cells of the 3.0 layout. In 4.0 that gating
+is part of the RTL (section Resets), and nothing of the 3.1 change is left
+in the layout.
+
+The figures come from the 4.0 record run, ``make signoff
+SIGNOFF_FLAGS=--record`` on commit ``de88499`` (sign-off folder
 ``build/signoff/saic_eq``).
-
-Release 3.1 changes 3.0 in metal alone, so that the AXI4-Lite port takes
-no request while its logic is in reset (section Release 3.1). The figures
-of these notes remain those of 3.0.
 
 Clocks
 ------
@@ -53,20 +54,22 @@ these figures:
 =========  ===================  =====================  ===================
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
-core_clk   1.313 ns             0.831 ns               0.562 ns
-axi_clk    1.302 ns             0.819 ns               0.556 ns
+core_clk   1.695 ns             1.073 ns               0.723 ns
+axi_clk    1.733 ns             1.085 ns               0.735 ns
 =========  ===================  =====================  ===================
 
-The slow and fast figures are the tree means of the clock report
-(``make clock-report``, with the sign-off run's extraction), and the
-typical ones come from the sign-off's timing. Inside the block the skew
-between registers is 0.131 ns. The port registers lie within 0.071 ns of
-the mean in function, and within 0.071 ns in shift, where ``scan_en``
-makes every register a port register (slow corner). Every SRAM clock pin
-arrives within 0.048 ns of the register mean at the slow corner and
-0.030 ns at the fast one. The 3.0 tree is shallower than 2.1's, whose
-means were 1.472 ns and 0.655 ns for ``core_clk``, so a chip tree balanced
-to 2.1 must be balanced again.
+Most registers on ``core_clk`` hang one clock gate below the tree, and
+the means are taken at the registers' clock pins, behind their gates. The
+slow and fast figures are the tree means of the clock report (``make
+clock-report``, with the sign-off run's extraction), and the typical ones
+come from the sign-off's timing. Inside the block the skew between
+registers is 0.154 ns at the slow corner. The port registers lie within 0.069 ns
+of the mean in function, and within 0.079 ns in shift, where
+``scan_en`` makes every register a port register (slow corner). Every SRAM
+clock pin arrives within 0.104 ns of the register mean at the slow
+corner and 0.042 ns at the fast one. The trees of 3.1 were those
+of 3.0, with means of 1.313 ns and 0.562 ns for ``core_clk``, so a chip tree
+balanced to 3.1 must be balanced again to the figures above.
 
 In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
 phase and within the same 100 ps of each other.
@@ -90,7 +93,7 @@ taking the same reset. Because the front end is not reset with the block,
 the block then discards sample transfers up to and including the next
 ``tlast``, so the burst in progress at the reset is lost and the next one is
 taken normally. The registers ``CONFIG``, ``IRQ_STATUS`` and ``COUNT`` keep
-their values. In releases 2.1 to 3.1 every drop and done taken up to the
+their values. Since release 2.1 every drop and done taken up to the
 core edge at which the reset takes effect is counted once, and the reset
 adds no event, for a ``core_rst_n`` pulse of any length (interface,
 section Resets). Release 2.0 could count a false event after a short core
@@ -110,9 +113,12 @@ counted.
 A register access that the block took up to the first ``axi_clk`` edge
 after ``axi_rst_n`` falls is in flight. Its response completes only if the
 master takes it by the second edge, and is lost otherwise (interface,
-section Resets). In release 3.1 a request that the master holds across the
-reset is taken two edges after the release and answered, while 3.0 can
-take such a request in reset and never answer it (section Known
+section Resets). The ready outputs ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready`` are gated with the synchronized AXI reset, so the
+port takes no request from the second ``axi_clk`` edge of an AXI reset to
+the first edge after its release. A request that the master holds across
+the reset is taken two edges after the release and answered. Release 3.0
+could take such a request in reset and never answer it (section Known
 weaknesses). A master that can hold requests across the block's AXI reset
 must therefore be reset or stopped with it, for example by the same reset
 pin.
@@ -126,8 +132,10 @@ next edge on, and a register access at the second edge after the release
 at the earliest. The testbench's runs ``core_reset`` and ``axi_reset`` offer a transfer in the
 first cycle after each reset, in mid-traffic. The run ``drops``, added in
 2.1, has one dropped burst in every core cycle and core reset pulses from
-under one cycle to 20 cycles at both ``axi_clk`` phases. In the 3.0
-record run all eleven runs passed on the RTL and on both netlists.
+under one cycle to 20 cycles at both ``axi_clk`` phases. The run
+``axil_port``, added in 3.1, holds requests across an AXI reset and clears
+the interrupt. In the 4.0 record run all of the twelve runs passed
+on the RTL and on both netlists.
 
 Timing budgets at the pins
 --------------------------
@@ -154,11 +162,12 @@ The chip must not change an input before its clock edge at that arrival,
 and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
-(section Views). In the 3.0 record run every port path met its budget at
-every corner and in both modes. The outputs have at least +1.774 ns of
-setup slack (``s_axis_tready``, slow corner) and +0.173 ns of hold slack
-(``s_axil_rdata[24]``, fast corner), against +1.440 ns and +0.160 ns in
-2.1. In function ``test_mode``,
+(section Views). The sign-off holds every port path to its budget at
+every corner and in both modes. In the 4.0 record run the outputs have at
+least +1.137 ns of setup slack (``s_axis_tready``, slow corner) and
++0.151 ns of hold slack (``irq``, fast corner), against
++1.774 ns (``s_axis_tready``) and +0.173 ns (``s_axil_rdata[24]``) in 3.0
+and 3.1. In function ``test_mode``,
 ``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
 pins have none either (section Resets).
 
@@ -170,8 +179,8 @@ and running north to south, one of each net every 75.6 um. In block
 coordinates the ``VDD`` straps stand at x = 67.88 + 75.6 k um and the
 ``VSS`` straps at x = 30.08 + 75.6 k um, 26 of each. The straps west of
 x = 1,272 um run from y = 11 um to y = 1,467 um (16 of ``VDD`` and 17 of
-``VSS``), and the others end at y = 802 um, below the notch. The grid is
-that of 2.0 and 2.1.
+``VSS``), and the others end at y = 802 um, below the notch. The grid has
+not changed since 2.0.
 
 The chip feeds the block from its TopMetal2 straps, which must run east to
 west across the TopMetal1 straps at a pitch of 150 um or less for each
@@ -179,27 +188,36 @@ net, and must be joined to them by TopVia2 at every crossing. The block's
 static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
 y = 150 k um for ``VSS``, which gives 210 crossings for ``VDD`` and 198
 for ``VSS``, and feeds the grid only there. At the typical corner a
-crossing carries 0.15 mA on average on ``VDD`` (31.8 mA over 210) and
-0.16 mA on ``VSS`` (31.8 mA over 198), against 10 mA for one TopVia2 cut.
+crossing carries 0.086 mA on average on ``VDD`` (18.0 mA over
+210) and 0.091 mA on ``VSS`` (18.0 mA over 198), against 10 mA
+for one TopVia2 cut.
 TopMetal2 over the block belongs to the chip, and the notch belongs to the
 receive ADC.
 
 The block's own limit is a static drop of 2% per rail, from the crossings
 to the cells (specification, section Floorplan). The worst drop found is
-0.128% on ``VDD`` (1.54 mV, at (17.73, 431.09) um) and 0.045% on ``VSS``
-(0.54 mV, at (1213.86, 1002.00) um), static and with ideal supplies at
-those crossings. The drop of the chip's grid up to the crossings adds to
-the block's, so the chip's budget must hold both. We ask for a share of
-0.2% per rail for the block, which covers the larger drop found about one
-and a half times (2.1: 0.078%), and leave the rest of the chip's budget to
-the chip's grid.
+0.184% on ``VDD`` (2.20 mV) and 0.036% on ``VSS``
+(0.43 mV), static and with ideal supplies at those crossings. The
+drop of the chip's grid up to the crossings adds to the block's, so the
+chip's budget must hold both. We ask for a share of 0.3% per rail for the
+block, which covers the larger drop found about one and a half times (3.0
+and 3.1: 0.128%, for which 0.2% was asked), and leave the rest of the
+chip's budget to the chip's grid. The worst drop is higher than 3.1's at a
+lower power. It lies at (1237, 832) um on ``VDD``, near the notch's
+south-west corner; why it moved there from 3.1's (17.73, 431.09) um was not
+read.
 
-The workload draws 38.20 mW at the typical corner (1.20 V, 25 C), with
-both clocks at their functional periods. The clock network takes
-9.77 mW, the registers 22.27 mW, the logic 6.07 mW and the SRAMs 0.09 mW,
-and leakage is 0.037 mW of the total. The block holds 28,264
-``sg13g2_decap_8`` and 5,403 ``sg13g2_decap_4`` cells, about 1.10 nF
-between ``VDD`` and ``VSS`` (runs, record Decap before detailed routing).
+The workload draws 21.60 mW at the typical corner (1.20 V, 25 C),
+with both clocks at their functional periods. The clock network takes
+6.06 mW, the registers 9.88 mW, the logic 5.58 mW and the
+SRAMs 0.08 mW, and leakage is 0.037 mW of the total. Clock gating
+took the block's power from 38.20 mW in 3.1 to 21.60 mW in 4.0
+(specification, section Clock gates). Because most registers now take the
+clock only while their unit is busy, the current follows the phases of a
+burst, and the figures here are averages over the workload. The block
+holds 28,816 ``sg13g2_decap_8`` and 4,303 ``sg13g2_decap_4`` cells,
+about 1.10 nF between ``VDD`` and ``VSS`` (runs, record Decap before
+detailed routing).
 The activity comes from the testbench's sustained run (``workload``,
 665 us) on the layout's netlist without cell delays, so glitch power is
 left out, and the SRAMs' share rests on their Liberty views as the kit
@@ -211,33 +229,34 @@ Scan
 The block has full scan with eight chains, each from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock:
 
-=========  ==========  ============  ============
-chains     clock       flops, 3.0    flops, 2.1
-=========  ==========  ============  ============
-0          core_clk    1,174         1,176
-1 to 3     core_clk    1,175 each    1,176 each
-4          core_clk    1,175         1,178
-5          core_clk    1,175         1,166
-6          core_clk    1,175         1,176
+=========  ==========  ============  =================
+chains     clock       flops, 4.0    flops, 3.0 and 3.1
+=========  ==========  ============  =================
+0          core_clk    1,176         1,174
+1 and 2    core_clk    1,177 each    1,175 each
+3          core_clk    1,176         1,175
+4 to 6     core_clk    1,177 each    1,175 each
 7          axi_clk     102           102
-all                    8,326         8,326
-=========  ==========  ============  ============
+all                    8,339         8,326
+=========  ==========  ============  =================
 
-Every register of the block is on a chain, and no spare flop is. The 3.0
-chains are stitched anew by location, so patterns made for 2.1 or 2.0 do
-not fit 3.0. The order of each chain is traced from the routed netlist by
-``make scan-sim`` into ``build/sims/scan-sim/chains.txt``, and a pattern
-of 512 bits shifted through every chain of the 3.0 netlist passed in the
-record run.
+Every register of the block is on a chain, and no spare flop is. The 4.0
+chains are stitched anew by location, so patterns made for 3.1 or earlier
+releases do not fit 4.0. The order of each chain is traced from the routed
+netlist by ``make scan-sim`` into ``build/sims/scan-sim/chains.txt``, and
+``make signoff`` shifts a pattern of 512 bits through every chain of the
+routed netlist.
 
 ``test_mode`` is held at 1 for the whole test. It passes the reset pins
 straight to the functional resets, around the synchronizers, and enables
 ``scan_out``, which is 0 while ``test_mode`` is 0. The tester holds both
 resets inactive while it shifts. ``scan_en`` is an ordinary input in
 shift, with the tester's budget of 10 ns against both clocks. It selects
-the scan data at every flop and opens every clock gate through its test
-enable, and the block drives it through its own buffer tree. Shift and
-capture run at 25 MHz on both clock pins.
+the scan data at every flop and opens all 276 clock gates through their
+test enable, and the block drives it through its own buffer tree. In
+capture, with ``scan_en`` low, every gate follows its functional enable,
+so a pattern generator must model the gates (the kit's latch gate
+``sg13g2_slgcp_1``). Shift and capture run at 25 MHz on both clock pins.
 
 Scan leaves every register at a pattern's value, so the chip must reset the
 block before it uses it again:
@@ -270,41 +289,20 @@ themselves are covered by no test of the block.
 Spare cells
 -----------
 
-The block holds 43 spare groups for metal-only changes after tape-out,
-spread over the standard-cell area of the L with the arm beside the notch
-(specification, section Spare cells). Each group has two scan flops with
-reset (``sg13g2_sdfrbpq_1``) and one each of ``xor2``, ``nor2b``,
-``a21o``, ``a21oi``, ``or2``, ``and2``, ``o21ai``, ``nand2``, ``nor2``,
-``mux2`` and ``inv``, all of drive 1. Their names start with ``spare_``
-followed by the group number, and their inputs are tied low through the
-group's five ``sg13g2_tielo`` cells (nets ``spare_N_low_K``). Outputs are
-open. The cells are fixed, every register lies within 192 um of
-Manhattan distance of a group, and the routed netlist of the views holds
-them. A spare flop has no clock and is on no chain. A change that uses
-one must clock it from a leaf of its clock's tree and stitch it into a
-chain of that clock, and a change that uses any spare must run the
-sign-off again on the changed layout.
-
-Release 3.1
------------
-
-Release 3.1 gates ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` with the synchronized AXI reset, so the port takes no
-request from the second ``axi_clk`` edge of an AXI reset to the first edge
-after its release (design review G1, and interface, section Resets). The
-change is made in metal alone on the routed 3.0 layout, with spare cells
-of the 3.0 layout (section Spare cells). No cell is added, removed,
-resized or moved, and ports, pins, pin order, outline and clock tree stay
-those of 3.0. The sign-off command's ``frozen`` check of the ECO's own
-configuration holds them against the routed 3.0 layout.
-
-Release 3.1 changes the masks of Metal1, Via1, Metal2, Via2 and Metal3
-(record ECO of release 3.1). Metal1 changes because each new pin connection
-lands a Via1 whose Metal1 pad is drawn on that mask, and four short Metal1
-segments join the reset nets. The base
-layers and every layer from Via3 up are those of 3.0, with their wires,
-vias and fill. The chip must time the three ready outputs again with the
-timing models of 3.1, since they now also depend on the AXI reset.
+The block holds 44 spare groups for metal-only changes after tape-out, 792
+cells of 12,055 um2 in all, spread over the standard-cell area of the L
+with the arm beside the notch (specification, section Spare cells). Each
+group has two scan flops with reset (``sg13g2_sdfrbpq_1``) and one each of
+``xor2``, ``nor2b``, ``a21o``, ``a21oi``, ``or2``, ``and2``, ``o21ai``,
+``nand2``, ``nor2``, ``mux2`` and ``inv``, all of drive 1. Their names
+start with ``spare_`` followed by the group number, and their inputs are
+tied low through the group's five ``sg13g2_tielo`` cells (nets
+``spare_N_low_K``). Outputs are open. The cells are fixed, every register
+lies within 192 um of Manhattan distance of a group, and the routed netlist
+of the views holds them. No spare is in use in 4.0. A spare flop has no
+clock and is on no chain. A change that uses one must clock it from a leaf
+of its clock's tree and stitch it into a chain of that clock. A change that uses any
+spare must run the sign-off again on the changed layout.
 
 Fill and density
 ----------------
@@ -324,10 +322,10 @@ and its global TopMetal2 minimum fails for want of TopMetal2. In the chip
 the notch holds the receive ADC and the chip's fill, and TopMetal2 is the
 chip's, so the chip's density run judges those windows and that rule.
 The project's own check (``make density``) measures every window of the
-kit's rules over its part inside the L, with the kit's limits. In the 3.0
-record run every window lay between 32.9% and 54.0% on every layer, and
-Activ stood at 35.89% over the L against its global minimum of 35%, with
-no fill to add. TopMetal2 is 0% in the block.
+kit's rules over its part inside the L, with the kit's limits. In the 4.0
+record run every window lay between 33.2% and 56.1% on
+every layer, and Activ stood at 35.97% over the L against its
+global minimum of 35%. TopMetal2 is 0% in the block.
 
 Known weaknesses
 ----------------
@@ -339,27 +337,22 @@ Known weaknesses
   interferer, some filter taps saturate in the training pass.
 * Release 2.0 only: a stream of dropped single-transfer bursts that lasts
   over about 510 cycles overflows the 255-deep drop backlog, and ``COUNT``
-  then misses every second drop. Releases 2.1 and 3.0 have no backlog and
-  count every drop.
+  then misses every second drop. Later releases have no backlog and count
+  every drop.
 * Release 3.0 only: a request that a master raises just before the first
   ``axi_clk`` edge of an AXI reset, and holds, is taken at the next edge
   while the registers are in reset and is never answered, so a master that
-  is not reset with the block hangs (design review G1). Release 3.1 gates
-  the readies with the reset.
+  is not reset with the block hangs (design review G1). Releases 3.1 and
+  4.0 gate the readies with the reset.
 * The netlist simulations run without cell delays, so hold in the scan
   chains rests on static timing alone.
 
 What is not signed off
 ----------------------
 
-The main configuration's verdict for the 3.0 record run on ``e422c91`` is
-``SIGNOFF PASS``, with 30 checks passed and none open. The density
-configuration beside it is open on the seven rules listed in
-``signoff/pending``. The release run from a clean checkout of ``bd25c70``
-passed with the release bars, 31 checks. For release 3.1 the ECO
-configuration gave ``SIGNOFF PASS`` with the release bars from a clean
-checkout of ``de2e6b4`` (31 checks), and its density configuration is open on the
-same seven rules.
+The verdicts of the 4.0 record and release runs are given in Releases of
+``saic_eq``, section Release 4.0. The density configuration beside the
+main one stays open on the seven rules listed in ``signoff/pending``.
 These points stand outside what the main configuration judges:
 
 * The kit's density windows that straddle the notch and its global
@@ -375,7 +368,8 @@ These points stand outside what the main configuration judges:
 * Current density in the grid was checked by the project's own check
   against the kit's limits for average current, which the kit gives at
   105 C.
-* Glitch power is not in the power figure.
+* Glitch power is not in the power figure, and the figure rests on the
+  testbench's one workload at the typical corner.
 * The return from test to function (section Scan) was not simulated.
 
 Pins
@@ -442,8 +436,10 @@ pin                      layer   position (um)       direction  clock
 
 The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
 the routed DEF and the slow timing model of the 2.0 closure run on commit
-``4221619``. Release 2.1 keeps every pin, its layer and its position. No
-pin lies on the north or east edge or on an edge of the notch.
+``4221619``. Every later release keeps every pin, its layer and its
+position, and the ``frozen`` check of 4.0 holds pins, pin order and
+outline against the routed 3.1 layout. No pin lies on the north or east
+edge or on an edge of the notch.
 
 Pins whose clock is "none" have no arc in the functional model. The scan
 pins are held or idle in ``func`` and are timed only in ``shift``, where
@@ -465,10 +461,11 @@ The block has no cell, wire, strap or pin in the notch on any layer.
 Inside the block, nothing stands within 10 um of the notch edges or the
 north edge, so the nearest metal of the block is 10 um from the ADC. The
 cells, macros and straps keep the same 10 um from the west, south and east
-edges. The pins and their wires cross that band, and one wire of
-``u_soft_ram.rdata[23]`` comes within 9.1 um of the east edge, at y = 79
-to 138 um. The band is obstructed in the abstract, so the chip must keep
-its own wires out of it, and the ADC must not reach into it either.
+edges. The pins and their wires cross that band on the west and south
+edges, and so do a few other wires of the block, most of them near the
+sample stream pins. No wire comes within 10 um of the east edge. The band
+is obstructed in the abstract, so the chip must keep its own wires out of
+it, and the ADC must not reach into it either.
 TopMetal2 is free for the chip over the whole L.
 
 Views
@@ -498,14 +495,13 @@ file                        contents                   mode    corner           
                             format
 ==========================  =========================  ======  ======================  =====================
 
-``make views`` makes them from the 3.0 layout, and ``make eco-views``
-makes the same files from the 3.1 layout into ``build/eco/views/``, which
-``make signoff`` runs. Release 3.1 is signed off on that layout
-(release run on ``de2e6b4``), so a chip that takes 3.1 takes these views. The
-GDS holds the block's
-fill on each metal layer's fill datatype and the L outline on prBoundary,
-and the netlist holds the spare cells. The timing models have the ports of
-2.0 and 2.1.
+``make views`` makes them from the 4.0 layout, and ``make signoff`` runs
+it. The GDS holds the block's fill on each metal layer's fill datatype and
+the L outline on prBoundary, and the netlist holds the spare cells. The
+timing models have the ports of every release since 2.0, but every arc is
+the new layout's, so a chip that takes 4.0 must time the block again with
+these views. The views of 3.1 are built at its commit ``de2e6b4`` (``make
+eco-views`` there).
 
 ``make views`` copies the GDS and the parasitics, and writes the rest.
 The abstract gives the L as a polygon on the OVERLAP layer, so a placer

@@ -6,11 +6,13 @@ This document specifies what is seen at the ports and registers of
 processing itself are in the document SAIC burst equalizer ``saic_eq``:
 specification.
 
-The document describes release 3.1. It has the ports, registers and
-addresses of release 2.0. Release 2.1 changed only how the burst-dropped
-and burst-done events reach ``COUNT`` and ``IRQ_STATUS`` (specification,
-section Events between the clocks), 3.0 has the function of 2.1, and 3.1
-changes only the AXI4-Lite readies during an AXI reset (section Resets).
+The document describes release 4.0, whose function at the ports is that of
+release 3.1 exactly, cycle for cycle; 4.0 changes only how the clock
+reaches the registers inside. It has the ports, registers and addresses of
+release 2.0. Release 2.1 changed only how the burst-dropped and burst-done
+events reach ``COUNT`` and ``IRQ_STATUS`` (specification, section Events
+between the clocks), 3.0 has the function of 2.1, and 3.1 changes only the
+AXI4-Lite readies during an AXI reset (section Resets).
 Where an earlier release behaves differently, the section concerned says
 so.
 

@@ -5,6 +5,91 @@ Each release is named by its commit. To build one, check out its commit
 and run ``make signoff`` there (``git checkout COMMIT``, then ``make
 signoff``).
 
+Release 4.0
+-----------
+
+Release 4.0 folds release 3.1 into the RTL and rebuilds the block from
+synthesis for the same chip slot, with the clock of every register group
+gated in the cycles in which the group cannot load (specification, section
+Clock gates). The goal is a power of at most 30.0 mW on the workload at the
+typical corner, where 3.1 drew 38.20 mW. Its function at the ports is that
+of 3.1, cycle for cycle, and every other target stays as it was. Ports,
+outline, pins and pin order are those of 3.1, held by the sign-off
+command's ``frozen`` check against the routed 3.1 layout, which ``make
+slot-reference`` builds from ``de2e6b4``. Spares are placed afresh as in
+3.0, fill and density follow 3.0, and the SRAMs stand where they stood. It
+is the design of the commit that the README's releases table names, signed off by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of that commit.
+
+The 4.0 RTL is frozen at ``611e9f4``, the last RTL change, which followed
+the clock gating. A later change to the RTL must name its reason, which is
+a report, a review finding or a failing test.
+
+Contents
+~~~~~~~~
+
+* The fold of 3.1 (``54e9ef1``): the AXI4-Lite readies gated with the
+  synchronized AXI reset in ``axil_regs``, and the 3.1 testbench with its
+  run ``axil_port`` as the twelfth run. ``eco/`` and the 3.1
+  configurations left ``main``, and 3.1 is built at its own commit.
+* The 4.0 RTL with 62 new clock gates, 276 in all, in front of 7,969 of
+  the 8,339 flops. Every gate hangs on the main tree, one gate deep, with
+  ``scan_en`` as its test enable.
+* The gate activity bench (``make gate-activity``), which holds every gate
+  to its exact number of edges per burst on the workload, and its bad case
+  (``make gate-activity-bad``), boundary stage 5 opened while the sequencer
+  or back-substitution is busy, which passes 74,688 edges against 12,228
+  while the testbench passes. Both run in CI and in ``make signoff``.
+* The power summary (``make power-classes``), which sums the sign-off's
+  power report by class and by unit, and its bad case (``make
+  power-classes-bad``), two damaged copies of the report that must each
+  fail on the damaged line.
+* The clock report with every clock gate, its flops, its clock arrival and
+  the setup and hold slack at its enable at the slow and fast corners. A
+  gate without a timed enable stops the report.
+* The synthesis estimate takes the flow's port buffer (``sg13g2_buf_2``)
+  at the outputs in place of the smallest buffer, so the highest-effort
+  build is kept (45,204 cells, where the estimate's port paths had kept a
+  build of 47,869).
+* Scan stitching that ends a chain on its last other flop when the chain's
+  last flops are stages of one synchronizer.
+* Review findings K1 and K2 from the review of 3.1 as signed off, and M1 to
+  M5 from the review of the 4.0 plan.
+* The specification's section Clock gates, and the specification,
+  interface and integration notes for 4.0.
+* ``signoff/saic_eq.toml`` with the goal ``power_mw`` at most 30.0, the
+  clock and register power recorded beside it, and a ``frozen`` table of
+  ports, pins, pin order and outline, with no layers list, against the
+  routed 3.1 layout.
+
+What was run
+~~~~~~~~~~~~
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` on ``de88499``
+from an empty build folder, rebuilds synthesis, layout, fill, GDS and views
+from the committed files, builds the routed 3.1 layout from ``de2e6b4``,
+runs every check of the sign-off command in both modes at the slow,
+typical and fast corners, the kit's density rules in their own
+configuration and every own check with its bad case. It gave ``SIGNOFF PASS`` for ``saic_eq`` (30 checks, the record written
+anew, DRC with the deck's main and extra rules on the GDS with fill) with
+``power_mw`` at 21.60 mW against the goal of 30.0, setup +0.157 ns and hold
++0.109 ns (record Sign-off of release 4.0).
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of the release commit, does the same with the release bars and
+compares the main figures with ``runs/signoff.csv`` (record Sign-off of
+release 4.0).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The power figures come from the testbench's one workload at the typical
+corner. Dynamic IR drop, glitch power, timing-annotated netlist simulation
+and the return from test to function were not run, the SRAM macros are
+black boxes to DRC and LVS, and the chip-level use of the views was not
+tried beyond the abstract's own check. No metal-only change was tried on
+the spare cells.
+
 Release 3.1
 -----------
 

@@ -12,9 +12,12 @@ clock of 143 MHz in IHP SG13G2, with an AXI4-Lite port for configuration
 and status.
 
 This document is the specification that the reference model, the RTL and
-the testbench follow. It describes release 3.1, whose function is that of
-releases 3.0 and 2.1 except that the AXI4-Lite port takes no request while
-its logic is in reset (section Resets at the ports). Where an earlier
+the testbench follow. It describes release 4.0, whose function is that of
+release 3.1 cycle for cycle at the ports, with the clock of every register
+group gated in the cycles in which it cannot load (section Clock gates).
+Release 3.1 has the function of releases 3.0 and 2.1 except that the
+AXI4-Lite port takes no request while its logic is in reset (section Resets
+at the ports). Where an earlier
 release differs, the section concerned says so. Ports,
 registers and resets are specified in the document ``saic_eq``
 interface.
@@ -758,8 +761,9 @@ Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 Release 3.1 changes one thing against 3.0 here, the gating of the three
-AXI4-Lite readies with the synchronized AXI reset (design review G1).
-Everything else in this section describes both releases.
+AXI4-Lite readies with the synchronized AXI reset (design review G1), and
+4.0 keeps it in the RTL. Everything else in this section describes all
+three releases.
 
 Edges of an AXI reset. We name three ``axi_clk`` edges:
 
@@ -1079,7 +1083,8 @@ The sample stream pins lie on the west edge just below the sample buffers
 cross-correlation store and the soft store, with the clock and reset pins
 near the middle. No pin lies on the north edge, the east edge or the notch.
 Signals use Metal2 to Metal5, with Metal1 inside the cells. The 3.1 ECO
-adds four short Metal1 segments on the reset nets that it taps.
+added four short Metal1 segments on the reset nets that it tapped; 4.0 is
+routed anew.
 
 The power grid has Metal1 rails along the rows (0.44 um), TopMetal1 straps
 of 4 um every 75.6 um for each net over the whole L but the notch, and

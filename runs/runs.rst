@@ -65,6 +65,15 @@ release 3.0, make signoff on bd25c70      sign-off    +0.343     0         +0.10
 3.1 ECO, clean checkout of 1c1718e        sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 3.1 record, clean checkout of 7ce7efd     sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
 release 3.1, make signoff on de2e6b4      sign-off    +0.343     0         +0.100/+0.360   0         0      975,596     55,290
+4.0, first 49 gates                       ECO, fill   +0.360     0         +0.113/+0.308   0         n/a    989,639     56,154
+4.0, all 63 gates, 105ad9f                ECO, fill   +0.365     0         +0.102/+0.261   0         n/a    1,005,776   58,009
+4.0, detector control free, 611e9f4       ECO, fill   +0.361     0         +0.111/+0.334   0         n/a    1,004,074   57,984
+4.0, port buffer in estimate, daf83e6     placement   +0.347     0         +0.100/+0.194   n/a       n/a    949,764     52,894
+4.0, port buffer in estimate, daf83e6     CTS         +0.221     0         +0.100/+0.198   n/a       n/a    975,440     54,133
+4.0, port buffer in estimate, daf83e6     global rt   +0.315     0         +0.100/+0.241   0         n/a    975,037     54,243
+4.0, port buffer in estimate, daf83e6     route       +0.273     0         +0.054/+0.150   0         n/a    975,037     54,243
+4.0, port buffer in estimate, daf83e6     ECO, fill   +0.273     0         +0.107/+0.263   0         n/a    983,122     55,325
+4.0 record, make signoff on de88499       sign-off    +0.157     0         +0.109/+0.292   0         0      983,122     55,325
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -108,6 +117,11 @@ ECO of release 3.1                       trial on the AND2, make signoff on 7365
                                          on 1c1718e and 7ce7efd from clean
                                          checkouts; three attempts at equiv
 Sign-off: release 3.1                    make signoff --release on de2e6b4
+Power recovery of release 4.0            the fold on 54e9ef1, four layouts of the gated
+                                         RTL, seven syntheses alone
+Worst setup paths of release 4.0         layout of de88499 with a parasitics run
+Sign-off of release 4.0                  make signoff --record on de88499 from a clean
+                                         checkout, and the release run
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
@@ -116,4 +130,7 @@ runs are held to within 2%: the rows of ``saic_eq`` for 3.0, written by
 the record run on ``e422c91`` in place of the 2.0 rows, and those of
 ``saic_eq-eco`` for 3.1, written by the run on ``1c1718e`` from a clean
 checkout in place of the 2.1 rows, and written again by the record run on
-``7ce7efd``, which changed ``synth_cells`` alone (45,636 to 45,545).
+``7ce7efd``, which changed ``synth_cells`` alone (45,636 to 45,545). The
+record run of 4.0 on ``de88499`` wrote the ``saic_eq`` rows anew, with the
+clock and register power beside the total, and the ``saic_eq-eco`` rows
+left with the fold, since 3.1 is built at its own commit.
