@@ -18,7 +18,7 @@ outline, pins and pin order are those of 3.1, held by the sign-off
 command's ``frozen`` check against the routed 3.1 layout, which ``make
 slot-reference`` builds from ``de2e6b4``. Spares are placed afresh as in
 3.0, fill and density follow 3.0, and the SRAMs stand where they stood. It
-is the design of the commit that the README's releases table names, signed off by ``make signoff
+is the design of commit ``9a20b85``, signed off by ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of that commit.
 
 The 4.0 RTL is frozen at ``611e9f4``, the last RTL change, which followed
@@ -75,10 +75,14 @@ anew, DRC with the deck's main and extra rules on the GDS with fill) with
 ``power_mw`` at 21.60 mW against the goal of 30.0, setup +0.157 ns and hold
 +0.109 ns (record Sign-off of release 4.0).
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the release commit, does the same with the release bars and
-compares the main figures with ``runs/signoff.csv`` (record Sign-off of
-release 4.0).
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on ``9a20b85``
+from a clean checkout, gave ``SIGNOFF PASS`` with the release bars (31
+checks, the record check against the record run's figures among them; DRC
+with the main rules, 590), and all 29 steps passed, the gate activity
+bench's mutant cases among them. Every one of the 94 figures equals the
+record run's but the RTL simulation's wall time, and the DEF and the
+picture equal the record run's (record Sign-off of release 4.0). CI passed
+13 of 13 steps on ``9a20b85`` in 1,076 s with an empty home folder.
 
 What was not run
 ~~~~~~~~~~~~~~~~

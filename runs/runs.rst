@@ -74,6 +74,7 @@ release 3.1, make signoff on de2e6b4      sign-off    +0.343     0         +0.10
 4.0, port buffer in estimate, daf83e6     route       +0.273     0         +0.054/+0.150   0         n/a    975,037     54,243
 4.0, port buffer in estimate, daf83e6     ECO, fill   +0.273     0         +0.107/+0.263   0         n/a    983,122     55,325
 4.0 record, make signoff on de88499       sign-off    +0.157     0         +0.109/+0.292   0         0      983,122     55,325
+release 4.0, make signoff on 9a20b85      sign-off    +0.157     0         +0.109/+0.292   0         0      983,122     55,325
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
