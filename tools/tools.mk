@@ -15,7 +15,7 @@ synth_netlist = $(SYNTH) tools/synth.tcl $(1) $(2) netlist
 synth_units = $(SYNTH) tools/synth.tcl $(1) $(2) units $(3)
 
 # Options of the layout tool's own commands, for the flow's scripts
-export PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # $(call pnr_stage,SCRIPT)
 pnr_stage = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit $(1)
