@@ -3,8 +3,20 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name core_clk -period 6.993 [get_ports core_clk]
-create_clock -name axi_clk -period 13.986 [get_ports axi_clk]
+# The speed grade sets the core clock period: 6.410 ns at 156 MHz and 6.993
+# ns at 143 MHz (specification, section Speed grades). The run names it in
+# CORE_PERIOD_NS; every other number of this file is the same at both
+# grades, but the bounds that derive from the period. A run that names no
+# period stops here.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "func.sdc: CORE_PERIOD_NS is not set (6.410 for 156 MHz, 6.993 for 143 MHz)"
+}
+set core_period $::env(CORE_PERIOD_NS)
+if {$core_period != 6.410 && $core_period != 6.993} {
+    error "func.sdc: CORE_PERIOD_NS is $core_period, which is neither speed grade's"
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name axi_clk -period [expr {2.0 * $core_period}] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -70,5 +82,5 @@ set_output_delay {*}$axi_ref -min 0.0 $register_outputs
 set_input_delay {*}$core_ref 0.0 [get_ports core_rst_n]
 set_input_delay {*}$axi_ref 0.0 [get_ports axi_rst_n]
 set reset_inputs [get_ports {core_rst_n axi_rst_n}]
-set_max_delay 3.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -16,7 +16,9 @@ it first landed, and findings with a J from the review of the plan for
 its sign-off. Findings with a K came from a review of release 3.1 as
 signed off, and findings with an M from the review of the release 4.0
 plan, which gates the clock of every register group in the cycles in which
-it cannot load. The last
+it cannot load. Findings with an N came from the review of the release 5.0
+plan, a 156 MHz speed grade of the same layout in the same chip slot. The
+last
 column names the test or run that covers it. Where that test has not run
 yet on the integrated design, the README's list of open items says so.
 
@@ -284,6 +286,31 @@ yet on the integrated design, the README's list of open items says so.
      - listing ``axil_reset_hold`` and ``irq_clear`` as runs of their own would make thirteen runs, one more than the sign-off command takes
      - ``axil_port`` stays the one run that calls both tests
      - sign-off ``design`` and ``bench`` (12 runs)
+   * - N1
+     - high
+     - 4.0 routes at 54.8% of the L core against the band's 55%, which leaves about 4,550 um2 (some 250 average cells or 72 scan flops) for every timing fix; ``synth_cells`` is 45,197 against 46,000, a synthesis against a tighter clock moved the netlist between 45,204 and 47,971 cells, and hold buffers rose from 390 to 1,082, so the floorplan check fails before timing closes
+     - an area account against 4.0 judges each means by slack per um2; area comes back first from the spares, cut from 44 groups to the 36 that the spare target asks, then from hold buffers that a skew fix removes
+     - the floorplan check placed and routed, ``synth_cells`` at both grades, and the area account of the 5.0 timing record
+   * - N2
+     - medium
+     - the boundary's M0 takes its operand from the register file's read flop through the ``bnd_in_r`` and ``valid[10]`` multiplexers, and the rotator's lanes 0 and 3 through ``qr_mode``; an operand register there adds a cycle, the register-file read class has -0.429 and -0.375 ns at 6.410 ns, and the plan gave the QR loop no stage
+     - those paths close by placement and select decoding alone; before 156 MHz is declared missed, a cycle inside the mission's fixed budgets is tried (a fourth rotator cycle with the row period kept at 70, or a transport cycle of the boundary moved into its arithmetic), each first in the model with its schedule check
+     - the model's schedule check, the locked testbench with ``burst_cycles``, and the 156 MHz timing
+   * - N3
+     - medium
+     - the worst clock gate enable has +0.519 ns at 143 MHz and -0.064 ns at 6.410 ns, because the gates' clock pins arrive at 0.952 to 1.407 ns against a register mean of 1.695 ns at the slow corner; balancing the flops below the gates leaves the gates' pins where they are
+     - gate enables are a class of their own in the count at 6.410 ns, closed by an enable decoded a cycle earlier into a flop beside the gate, or by splitting the largest groups, with the gate activity bench's counts unchanged
+     - the clock report's enable slack at both corners, the timing classes at 6.410 ns and the gate activity bench
+   * - N4
+     - medium
+     - the one netlist is repaired for 6.410 ns; a 143 MHz power goal of 24.0 mW is 11% above 4.0's 21.60 mW, a missed 156 MHz would have released a larger layout that draws more at 143 MHz, and its scan chains are stitched anew, so the chip's 4.0 test patterns no longer fit
+     - 4.0 stays the 143 MHz release; 5.0 is the 156 MHz part, also signed off at 143 MHz, and the README sets its 143 MHz slack, power, cells and utilization beside 4.0's; if 156 MHz is missed after three attempts, 5.0 is recorded as not signed off
+     - sign-off of ``saic_eq`` and ``saic_eq_156`` and the README's comparison
+   * - N5
+     - low
+     - the plan called 0.184% on ``VDD`` against 0.036% on ``VSS`` unexplained, as if the grid were symmetric; it is not: the last full-height ``VDD`` TopMetal1 strap west of the notch is at x = 1,201.9 um and the next stops at y = 802 um, while a ``VSS`` strap runs 2.7 um from the worst point (1237, 832) um, and a new TopMetal1 strap would change the supply pins of a frozen slot
+     - the IR record states this cause, TopMetal1 stays as in 4.0, and any relief comes from Metal5 ``VDD`` straps in that corner; scaled to 156 MHz the drop is about 0.23%, inside the 0.3% asked of the chip
+     - sign-off ``ir`` at both grades
 
 E0 and E1 in G1 and H1 are the first two ``axi_clk`` edges of an AXI
 reset, and Er is the edge at which its synchronized reset is released

@@ -594,14 +594,15 @@ total                                                  15,786, against 18,000
 Clocks, resets and modes
 ------------------------
 
-=========  ==========  ==========  =========================================
-clock      port        period      notes
-=========  ==========  ==========  =========================================
-core_clk   core_clk    6.993 ns    all datapaths, SRAMs, both streams
-axi_clk    axi_clk     13.986 ns   AXI4-Lite slave, registers, interrupt
-=========  ==========  ==========  =========================================
+=========  ==========  ==========  ==========  =================================
+clock      port        143 MHz     156 MHz     notes
+=========  ==========  ==========  ==========  =================================
+core_clk   core_clk    6.993 ns    6.410 ns    all datapaths, SRAMs, both streams
+axi_clk    axi_clk     13.986 ns   12.820 ns   AXI4-Lite slave, registers, interrupt
+=========  ==========  ==========  ==========  =================================
 
-``core_clk`` is 11 times the 13 MHz reference. The chip divides it by two
+``core_clk`` is 11 times the 13 MHz reference in the 143 MHz grade and 12
+times in the 156 MHz grade (section Speed grades). The chip divides it by two
 to make ``axi_clk``, whose rising edges fall on every other rising edge of
 ``core_clk``. Both enter as ports and are timed together as synchronous
 clocks, so a path between the domains gets one core period and no
@@ -637,6 +638,29 @@ gates' test pins is then timed for setup and hold, and the functional paths
 are timed at the 40 ns tester clock, which covers the capture edge after
 the last shift. While ``scan_en`` is 1 it opens every clock gate. In
 ``func`` both test inputs are 0.
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 5.0 one layout serves two speed grades of the same chip slot:
+143 MHz (``core_clk`` at 6.993 ns), the grade of releases 1.0 to 4.0, and
+156 MHz (6.410 ns, 12 times the 13 MHz reference), the grade of the next
+handset platform. Release 4.0 stays the 143 MHz release of the earlier
+platform. Each grade has its own sign-off configuration and locked limits.
+
+The functional constraints take the core period from the grade and derive
+from it alone what depends on it: ``axi_clk`` at twice the period, and the
+bound on the reset inputs at half a period (3.4965 ns at 143 MHz, where 4.0
+wrote 3.5 ns, and 3.205 ns at 156 MHz). The uncertainties, the port delays
+and the ports' driving cells and loads are the same nanoseconds at both
+grades, so the stream ports lose the 0.583 ns by which the period shrinks;
+no exception is added. The ``shift`` mode is the same at both grades.
+
+The function is that of release 4.0, bit for bit, and every port keeps its
+cycle. A burst takes the same 15,746 core cycles at both grades, that is
+110.1 us at 143 MHz and 100.9 us at 156 MHz, against the budget of 18,000
+cycles. One netlist serves both grades: it is synthesized and laid out
+against the 156 MHz constraints and signed off at both periods.
 
 Events between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
