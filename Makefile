@@ -3,7 +3,10 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# The mission's configuration (143 MHz) and the 156 MHz speed grade's, which
+# sign off the one layout
 SIGNOFF_CONFIG := signoff/saic_eq.toml
+GRADE_CONFIG := signoff/saic_eq_156.toml
 
 .DEFAULT_GOAL := ci
 
@@ -15,7 +18,8 @@ include flow/density.mk
 include flow/spare_checks.mk
 include flow/power.mk
 
-.PHONY: ci model unit docs lock bench mutants signoff-ci signoff signoff-run signoff-density
+.PHONY: ci model unit docs lock bench bench-156 mutants signoff-ci signoff signoff-run signoff-density
+.PHONY: signoff-run-156 signoff-run-143 power-classes-143 design-grade design-grade-check design-grade-bad
 
 # Model and its cases
 model:
@@ -39,13 +43,34 @@ lock:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The testbench at the 156 MHz grade's period, which design_156.json gives
+bench-156:
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/bench_156
+
+# design_156.json is generated from design.json by flow/design_grade.py and
+# committed; the check fails when the two part, and must fail on a damaged
+# copy
+design-grade:
+	$(PYTHON) flow/design_grade.py design.json --core-period 6.410 --output design_156.json
+
+design-grade-check:
+	$(PYTHON) flow/design_grade.py design.json --core-period 6.410 --check design_156.json
+
+design-grade-bad:
+	@mkdir -p build/design_grade
+	@sed 's|"rtl/saic_eq.sv"|"rtl/saic_eq_old.sv"|' design_156.json > build/design_grade/bad.json
+	@cmp -s design_156.json build/design_grade/bad.json && { echo "no line of design_156.json to damage"; exit 1; } || true
+	@if $(PYTHON) flow/design_grade.py design.json --core-period 6.410 --check build/design_grade/bad.json \
+	    > build/design_grade/bad.log; then echo "design grade check passed a damaged copy"; exit 1; \
+	else cat build/design_grade/bad.log; fi
+
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist with its bad
 # case in reset, and the early sign-off of the placed design
-CI_STEPS := docs model unit sram-models sram-models-bad signoff-ci gate-activity gate-activity-bad gate-activity-mutants ci-flow equiv equiv-reset-bad early
+CI_STEPS := docs design-grade-check design-grade-bad timing-classes-bad model unit sram-models sram-models-bad signoff-ci bench-156 gate-activity gate-activity-bad gate-activity-mutants ci-flow equiv equiv-reset-bad early
 
 ci:
 	@passed=0; failed=0; \
@@ -66,7 +91,23 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := sram-models sram-models-bad scan-sim scan-sim-bad scan-sim-spare-bad reset-x-sim reset-x-sim-bad \
               reset-x-sim-rtl check-placed flow-checks-bad check-final clock-report clock-report-bad \
               clock-report-macro-bad current-density current-density-bad density density-bad check-lef check-lef-bad \
-              equiv-reset-bad gate-activity gate-activity-bad gate-activity-mutants power-classes power-classes-bad
+              equiv-reset-bad gate-activity gate-activity-bad gate-activity-mutants power-classes power-classes-bad \
+              timing-classes-bad
+
+# Both grades sign off the one layout, each into a folder of its own; the
+# project's own checks read the 156 MHz run's extraction, power and currents
+SIGNOFF_OUT ?= build/signoff/saic_eq_156
+SIGNOFF_OUT_143 := build/signoff/saic_eq
+
+signoff-run-156:
+	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT)
+
+signoff-run-143:
+	@$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT_143)
+
+power-classes-143:
+	@$(MAKE) --no-print-directory power-classes POWER_REPORT=$(SIGNOFF_OUT_143)/power/instances.tsv \
+	    POWER_CLASSES_OUT=build/power_classes_143
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -95,7 +136,8 @@ signoff:
 	rm -rf build/synth build/flow build/equiv build/sims
 	$(MAKE) --no-print-directory layout layout-picture power-sources slot-reference
 	@passed=0; failed=0; \
-	for step in signoff-run signoff-density views $(OWN_CHECKS); do \
+	for step in signoff-run-156 signoff-run-143 signoff-density views $(OWN_CHECKS) power-classes-143 \
+	    area-account timing-classes; do \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step SIGNOFF_OUT=$(SIGNOFF_OUT); then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
@@ -103,18 +145,18 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The routed layout of release 3.1, the chip slot that 4.0 keeps, built from
+# The routed layout of release 4.0, the chip slot that 5.0 keeps, built from
 # its commit in a folder of its own. Its final DEF is the start of the
 # sign-off command's [frozen] check (ports, pins, pin order, outline).
-SLOT_COMMIT := de2e6b4
-SLOT_DIR := build/slot_3p1
-SLOT_DEF := $(SLOT_DIR)/build/eco/flow/final.def
+SLOT_COMMIT := 9a20b85
+SLOT_DIR := build/slot_4p0
+SLOT_DEF := $(SLOT_DIR)/build/flow/final.def
 
 .PHONY: slot-reference
 $(SLOT_DEF):
 	rm -rf $(SLOT_DIR) && mkdir -p $(SLOT_DIR)
 	git archive --format=tar $(SLOT_COMMIT) | tar -x -C $(SLOT_DIR)
-	$(call logged,$(SLOT_DIR).log,$(MAKE) -C $(SLOT_DIR) --no-print-directory eco-layout)
+	$(call logged,$(SLOT_DIR).log,$(MAKE) -C $(SLOT_DIR) --no-print-directory layout)
 	@grep -c . $(SLOT_DEF) > /dev/null
 
 slot-reference: $(SLOT_DEF)

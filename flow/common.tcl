@@ -2,6 +2,8 @@
 
 source $env(FLOW_DIR)/settings.tcl
 source $env(OUTLINE_TCL)
+# Options of the layout tool's own commands, and its session settings
+source $env(PNR_HOOKS)
 
 set results_dir $env(RESULTS_DIR)
 set reports_dir $env(REPORTS_DIR)
@@ -26,6 +28,7 @@ proc open_stage {previous} {
     read_db $::results_dir/$previous.odb
     read_timing_libraries
     read_constraints
+    layout_tool_session
 }
 
 # The functional constraints hold scan_en and scan_in by case analysis. The

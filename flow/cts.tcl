@@ -24,7 +24,6 @@ foreach clock [dict keys $clock_ports] {
 # beside the registers. The builder's own wait of one tree for the other is
 # turned off where the tool has one, since the balance below lines them up
 # more closely at both corners.
-source $env(PNR_HOOKS)
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$cts_tool_options
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -59,12 +58,13 @@ puts [format "%d buffers on the root of %s, mean arrival of %s later by %.3f ns 
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints look up again now that the tree stands.
 read_constraints
+layout_tool_session
 set_propagated_clock [all_clocks]
 free_scan_ports
 estimate_parasitics -placement
 
 # Repair
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement

@@ -47,7 +47,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
         }
     }
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     detailed_placement
     check_placement

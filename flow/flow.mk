@@ -9,7 +9,9 @@ FLOW_DIR := flow
 SYNTH_DIR := build/synth
 FLOW_BUILD := build/flow
 LOG_DIR := $(FLOW_BUILD)/logs
-FLOW_THREADS := 8
+# Layout runs repeat exactly at a fixed thread count; the trials of release
+# 5.0 and its sign-off layout ran at four
+FLOW_THREADS ?= 4
 
 # The committed outline; a trial outline can stand in for it
 OUTLINE_TCL ?= $(FLOW_DIR)/outline.tcl
@@ -33,6 +35,11 @@ export FAST_LIB_MACROS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1
 export DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
 export SDC_FUNC := constraints/func.sdc
+
+# One netlist and one layout serve both speed grades: synthesis and layout
+# work against the 156 MHz period, and the 143 MHz sign-off times the same
+# layout at its own period.
+export CORE_PERIOD_NS ?= 6.410
 export FLOW_DIR
 export FLOW_BUILD
 export OUTLINE_TCL
@@ -43,7 +50,7 @@ export REPORTS_DIR := $(FLOW_BUILD)/reports
 
 KIT_TEXT := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_STDCELL) $(FAST_LIB_STDCELL) \
             $(SLOW_LIB_MACROS) $(FAST_LIB_MACROS)
-LAYOUT_INPUTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) $(SDC_FUNC)
+LAYOUT_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(OUTLINE_TCL) $(SDC_FUNC) $(PNR_HOOKS)
 STAMP = python3 $(FLOW_DIR)/stamp.py
 
 # $(call logged,LOG,COMMAND): the command's output goes to the log, and its tail to the terminal on failure
@@ -57,7 +64,8 @@ FORCE:
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@$(STAMP) $@ --design $(DESIGN_JSON) tools/synth.tcl $(SDC_FUNC) $(FLOW_DIR)/design_tcl.py \
-	    --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)"
+	    --text "$(SYNTH_VERSION)" --text "$(DONT_USE_CELLS)" --text "$(KIT_TEXT)" \
+	    --text "CORE_PERIOD_NS=$(CORE_PERIOD_NS)"
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 $(FLOW_DIR)/design_tcl.py $(DESIGN_JSON) $(SYNTH_DIR)/design.tcl
@@ -91,7 +99,8 @@ outline-freeze: $(RESULTS_DIR)/7_repair.odb
 # $(call stage_stamp,STAGE,PREVIOUS_STAMP,INPUTS)
 define stage_stamp
 $(RESULTS_DIR)/$(1).sha: $(2) FORCE
-	@$$(STAMP) $$@ $(2) $$(LAYOUT_INPUTS) $(3) --text "$$(PNR_VERSION) $$(FLOW_THREADS)" --text "$$(KIT_TEXT)"
+	@$$(STAMP) $$@ $(2) $$(LAYOUT_INPUTS) $(3) --text "$$(PNR_VERSION) $$(FLOW_THREADS)" --text "$$(KIT_TEXT)" \
+	    --text "CORE_PERIOD_NS=$$(CORE_PERIOD_NS)"
 endef
 
 $(eval $(call stage_stamp,1_floorplan,$(SYNTH_DIR)/inputs.sha,$(FLOW_DIR)/floorplan.tcl))
@@ -330,12 +339,12 @@ equiv-layout-bad: equiv-synth
 # Early sign-off of the placed design
 # Constraints and taps only, so SIGNOFF PARTIAL is the best verdict there is.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/saic_eq.toml
+EARLY_CONFIG ?= signoff/saic_eq_156.toml
 EARLY_DIR := build/signoff/early
 
 early: $(RESULTS_DIR)/7_repair.odb
 	@mkdir -p $(LOG_DIR)
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(RESULTS_DIR)/7_repair.def --out $(EARLY_DIR) \
+	@$(SIGNOFF) run $(EARLY_CONFIG) -j 4 --early $(RESULTS_DIR)/7_repair.def --out $(EARLY_DIR) \
 	    > $(LOG_DIR)/early.log 2>&1; status=$$?; \
 	cat $(LOG_DIR)/early.log; \
 	verdict=$$(grep '^SIGNOFF ' $(LOG_DIR)/early.log | tail -n 1); \
@@ -347,7 +356,7 @@ early: $(RESULTS_DIR)/7_repair.odb
 
 # Clock trees of the final layout, with the sign-off run's parasitics, or
 # with its own extraction where that run has none
-SIGNOFF_OUT ?= build/signoff/saic_eq
+SIGNOFF_OUT ?= build/signoff/saic_eq_156
 CLOCK_REPORT_ODB ?= $(FLOW_BUILD)/final.odb
 CLOCK_REPORT_FILE ?= $(REPORTS_DIR)/clock_trees.rpt
 
@@ -410,7 +419,8 @@ worst-paths:
 	@grep -E "^(Startpoint|Endpoint|Manhattan)|slack \(" $(WORST_PATHS_FILE)
 
 # Hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners,
-# netlist, SPEF, the constraints of both modes and the model's vectors, from
+# netlist, SPEF, the constraints of both modes (func at both speed grades)
+# and the model's vectors, from
 # the final layout and the sign-off run's extraction
 VIEWS_DIR := build/views
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_BUILD)/final.odb VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
@@ -427,6 +437,8 @@ views: $(FLOW_BUILD)/final.gds
 	    $(call logged,$(LOG_DIR)/views_$$view.log,$(VIEWS_ENV) VIEWS_CORNER=$$view \
 	        $(call pnr_stage,$(FLOW_DIR)/views.tcl)) || exit 1; \
 	done
+	@$(call logged,$(LOG_DIR)/views_func_143.log,$(VIEWS_ENV) VIEWS_CORNER=func CORE_PERIOD_NS=6.993 \
+	    $(call pnr_stage,$(FLOW_DIR)/views.tcl))
 	@grep '^abstract_outline.py:' $(LOG_DIR)/views_layout.log
 	cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/saic_eq.gds
 	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(VIEWS_DIR)/
@@ -463,3 +475,48 @@ check-lef-bad:
 	        echo "$$case: $$(grep "^check $$check" $$log)"; \
 	    fi; \
 	done
+
+# Failing endpoints of the final layout by unit and by cause, with the
+# sign-off run's extraction, at the period in CORE_PERIOD_NS (flow/
+# timing_classes.tcl writes one line an endpoint, a session a corner;
+# flow/timing_classes.py groups them)
+.PHONY: timing-classes
+TIMING_CLASSES_ODB ?= $(FLOW_BUILD)/final.odb
+TIMING_CLASSES_DIR ?= $(REPORTS_DIR)/timing_classes
+TIMING_CLASSES_SCRIPT ?= $(FLOW_DIR)/timing_classes.tcl
+TIMING_SPEF_slow := slow_1p08V_125C.spef
+TIMING_SPEF_fast := fast_1p32V_m40C.spef
+TIMING_CHECKS_slow := setup hold
+TIMING_CHECKS_fast := hold
+
+timing-classes:
+	@mkdir -p $(TIMING_CLASSES_DIR) $(LOG_DIR)
+	@rm -f $(TIMING_CLASSES_DIR)/*.json $(TIMING_CLASSES_DIR)/*.fanout
+	@for corner in slow fast; do \
+	    case $$corner in slow) spef=$(TIMING_SPEF_slow); checks="$(TIMING_CHECKS_slow)";; \
+	                     fast) spef=$(TIMING_SPEF_fast); checks="$(TIMING_CHECKS_fast)";; esac; \
+	    TIMING_CLASSES_CORNER=$$corner TIMING_CLASSES_ODB=$(TIMING_CLASSES_ODB) \
+	    TIMING_CLASSES_SPEF=$(SIGNOFF_OUT)/parasitics/$$spef TIMING_CLASSES_CHECKS="$$checks" \
+	    TIMING_CLASSES_PREFIX=$(TIMING_CLASSES_DIR)/$$corner \
+	    $(call pnr_stage,$(TIMING_CLASSES_SCRIPT)) > $(LOG_DIR)/timing_classes_$$corner.log 2>&1 & \
+	done; wait
+	@grep -h "^timing_classes.tcl:" $(LOG_DIR)/timing_classes_slow.log $(LOG_DIR)/timing_classes_fast.log \
+	    || { tail -n 20 $(LOG_DIR)/timing_classes_slow.log $(LOG_DIR)/timing_classes_fast.log; exit 1; }
+	python3 $(FLOW_DIR)/timing_classes.py --dir $(TIMING_CLASSES_DIR) --period $(CORE_PERIOD_NS) \
+	    > $(TIMING_CLASSES_DIR)/classes.rst
+	@cat $(TIMING_CLASSES_DIR)/classes.rst
+
+# The grouping must fail on a folder without the corner sessions' reports
+.PHONY: timing-classes-bad
+timing-classes-bad:
+	@rm -rf build/timing_classes_bad && mkdir -p build/timing_classes_bad
+	@if python3 $(FLOW_DIR)/timing_classes.py --dir build/timing_classes_bad --period $(CORE_PERIOD_NS) \
+	    > build/timing_classes_bad/out.log 2>&1; then echo "timing classes passed an empty folder"; exit 1; \
+	else echo "timing-classes-bad: $$(tail -n 1 build/timing_classes_bad/out.log)"; fi
+
+# Area account of this layout against release 4.0's (the slot reference), by
+# class, with the hold buffers that each stage put in (flow/area_account.py)
+.PHONY: area-account
+area-account: $(SLOT_DEF)
+	@python3 $(FLOW_DIR)/area_account.py 4.0=$(SLOT_DEF),$(SLOT_DIR)/build/flow/logs \
+	    5.0=$(FLOW_BUILD)/final.def,$(LOG_DIR) --lef $(SC_LEF) $(MACRO_LEFS)

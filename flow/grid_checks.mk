@@ -1,6 +1,6 @@
 # Checks of the supply grid against the sign-off run's IR analysis
 
-SIGNOFF_OUT ?= build/signoff/saic_eq
+SIGNOFF_OUT ?= build/signoff/saic_eq_156
 FLOW_BUILD ?= build/flow
 GRID_CHECK_DIR := build/grid_check
 CURRENT_DENSITY_REPORT := $(FLOW_BUILD)/reports/current_density.rpt

@@ -66,8 +66,14 @@ if {[worst_gap $gaps] > $clock_gap_limit} {
 }
 
 # Repair on the global routes
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# Area and power back from the setup slack beyond the recovery margin, where
+# the repairs at 6.410 ns left more than the sign-off needs
+if {$recover_percent > 0} {
+    repair_timing -recover_power $recover_percent -setup_margin $recover_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement

@@ -1,7 +1,7 @@
 # Power of a sign-off run by class and by unit
 
 PYTHON_EXE ?= python3
-POWER_REPORT ?= build/signoff/saic_eq/power/instances.tsv
+POWER_REPORT ?= build/signoff/saic_eq_156/power/instances.tsv
 POWER_NETLIST ?= build/flow/final.v
 POWER_CLASSES_OUT ?= build/power_classes
 POWER_CLASSES = $(PYTHON_EXE) flow/power_classes.py --netlist $(POWER_NETLIST)

@@ -24,7 +24,7 @@ set_dont_touch $gate_buffers
 
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement

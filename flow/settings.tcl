@@ -84,7 +84,9 @@ set spare_cells {
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 8
-set spare_pitch 190.0
+# Release 5.0 widened the pitch from 190 to 220 um, which cut the groups
+# from 44 to 38 (36 or more asked), every register within 220 um of one.
+set spare_pitch 220.0
 set spare_groups_min 36
 set spare_reach 250.0
 
@@ -94,6 +96,13 @@ set port_buffer_cell sg13g2_buf_2
 set setup_margin 0.0
 # Hold into the SRAM inputs needed this margin to pass at sign-off.
 set hold_margin 0.10
+# Recovery of area and power at global route: the share of paths that give
+# slack (0 turns it off) and the setup slack that they keep
+set recover_percent 0
+set recover_setup_margin 0.20
+# Cap on the cell area of hold repair. Setup repairs take none, so that they
+# can give the slack beyond their target back as area (the layout tool's
+# setting, tools/README.rst); their own limit is rows about 99% full.
 set max_utilization 80
 
 # Clock tree

@@ -1,7 +1,8 @@
 # Hand-off views of the routed block
 #
 # VIEWS_CORNER names one corner (slow or fast), "layout" for the LEF
-# abstract and the netlist, or a mode (func or shift) for its resolved SDC.
+# abstract and the netlist, or a mode (func or shift) for its resolved SDC;
+# func is written once for each speed grade, at the period in CORE_PERIOD_NS.
 # Each timing view is written in a session with only its own corner loaded,
 # since with both loaded the fast view takes the slow clock-to-output and
 # hides hold misses at the top.
@@ -65,7 +66,13 @@ set ::clock_tree_built 1
 if {$corner in {func shift}} {
     read_spef $env(VIEWS_SPEF_DIR)/$env(VIEWS_SPEF_SLOW)
     read_sdc $env(VIEWS_SDC_DIR)/$corner.sdc
-    write_sdc -no_timestamp $views_dir/saic_eq_$corner.sdc
+    # The functional constraints of each speed grade, by the core period
+    # that the run names (156 MHz at 6.410 ns, 143 MHz at 6.993 ns)
+    set name $corner
+    if {$corner eq "func"} {
+        set name func_[expr {$env(CORE_PERIOD_NS) == 6.410 ? 156 : 143}]
+    }
+    write_sdc -no_timestamp $views_dir/saic_eq_$name.sdc
     exit
 }
 
