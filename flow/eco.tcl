@@ -1,5 +1,12 @@
 # ECO on the routed design for the violations that are left
 
+# The SRAMs' input slew limit at the slow corner (the kit's Liberty views),
+# the share of it in percent that this stage keeps in hand, and the buffer
+# that mends a pin within that share
+set sram_input_slew_limit 0.5952
+set eco_slew_margin 15
+set sram_slew_buffer sg13g2_buf_4
+
 source $env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 open_stage 10_route
@@ -30,7 +37,32 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "routed design: setup WNS %.3f ns, hold WNS %.3f ns" $setup_slack $hold_slack]
 
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+# Slew into the SRAMs: the sign-off's extraction reads slews up to about 8%
+# above this stage's (an SRAM address pin of release 5.0: 0.617 ns against
+# 0.569 ns here, with the macro's limit of 0.5952 ns), and repair_design
+# left that pin as it was. So each SRAM input whose slew comes within the
+# margin of the macro's limit gets a buffer right after its net's driver.
+proc sram_slew_pins {} {
+    set pins {}
+    set threshold [expr {$::sram_input_slew_limit * (1.0 - $::eco_slew_margin / 100.0)}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin is_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $threshold} { lappend pins [list [get_full_name $pin] $slew] }
+        }
+    }
+    return $pins
+}
+set slew_pins [sram_slew_pins]
+puts [format "routed design: %d SRAM inputs within %d%% of their slew limit of %.4f ns" \
+    [llength $slew_pins] $eco_slew_margin $sram_input_slew_limit]
+
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [llength $slew_pins]} {
     lassign [layout_state] cells_before nets_before
 
     # Edits on incremental global routes
@@ -47,6 +79,23 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
         }
     }
     global_route -start_incremental
+    set buffered {}
+    foreach entry $slew_pins {
+        lassign $entry name slew
+        set net [get_nets -of_objects [get_pins $name]]
+        if {[dict exists $buffered [get_full_name $net]]} continue
+        dict set buffered [get_full_name $net] 1
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            error "eco.tcl: the net of $name has no driving cell pin"
+        }
+        set place [[[ord::get_db_block] findInst [get_name [get_property $driver instance]]] getLocation]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $sram_slew_buffer -net $net -buffer_name sram_slew \
+            -net_name sram_slew_net -location [list [expr {[lindex $place 0] / double($units)}] \
+                                                     [expr {[lindex $place 1] / double($units)}]]
+        puts [format "ECO: buffer after %s for %s (%.3f ns)" [get_full_name $driver] $name $slew]
+    }
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     detailed_placement
