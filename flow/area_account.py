@@ -9,7 +9,8 @@ name (the layout's own prefixes) and by master:
   logic      every other netlist cell, tie cells included
   repair     buffers and resized copies that timing repair put in
              (rebuffer*, fanout*, split*, remap*, max*, input*, output*,
-             port*, load*)
+             port*, load*), and the ECO stage's buffers at SRAM inputs
+             (sram_slew*)
   clock      clock tree buffers and the tree's balancing delays (clkbuf*,
              clkload*, *_clk_delay*)
   hold       hold buffers (hold*)
@@ -17,7 +18,10 @@ name (the layout's own prefixes) and by master:
 
 Fill, decap and tap cells and the macros are counted apart and left out of
 the cell area. With a log folder, the hold buffers that each stage's repair
-reports (RSZ-0032) are listed too. A DEF or LEF that cannot be read, or a
+reports (RSZ-0032) are listed too. Every hold buffer is also given the kind
+of pin that its chain of hold buffers ends at: a scan flop's scan data input
+(shift paths), its data input, an SRAM input, an output port or another
+cell's input. A DEF or LEF that cannot be read, or a
 component whose master no LEF gives, stops the account with an error.
 """
 import argparse
@@ -27,7 +31,7 @@ import sys
 from collections import OrderedDict
 
 CLASSES = ["flops", "gates", "logic", "repair", "clock", "hold", "spares"]
-REPAIR = re.compile(r"^(rebuffer|fanout|split|remap|max|input|output|port|load)\d")
+REPAIR = re.compile(r"^(rebuffer|fanout|split|remap|max|input|output|port|load)\d|^sram_slew")
 CLOCK = re.compile(r"^(clkbuf|clkload|cts)|_clk_delay\d")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAP|PHY|WELLTAP)", re.I)
 PHYSICAL_MASTER = re.compile(r"(fill|decap|tap|antenna)", re.I)
@@ -107,6 +111,54 @@ def account(def_path, sizes):
     return table, other
 
 
+def hold_by_end(def_path):
+    """Hold buffers by the kind of pin that their chain ends at."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start, end = text.find("\nNETS"), text.find("END NETS")
+    if start < 0 or end < 0:
+        sys.exit(f"area_account.py: no NETS section in {def_path}")
+    loads = {}
+    for block in text[start:end].split(";"):
+        head = re.split(r"\+ (ROUTED|USE|FIXED|COVER|SOURCE|NONDEFAULTRULE)", block)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for inst, pin in pins:
+            if inst.startswith("hold") and pin == "X":
+                loads[inst] = [(i, p) for i, p in pins if (i, p) != (inst, pin)]
+
+    def ends(inst, depth=0):
+        if depth > 64:
+            sys.exit(f"area_account.py: hold chain through {inst} does not end")
+        found = []
+        for load, pin in loads.get(inst, []):
+            if load.startswith("hold") and load in loads:
+                found += ends(load, depth + 1)
+            else:
+                found.append((load, pin))
+        return found
+
+    kinds = OrderedDict((kind, 0) for kind in
+                        ("scan data input", "register data input", "SRAM input", "output port", "other cell input"))
+    for inst in loads:
+        found = ends(inst)
+        if not found:
+            sys.exit(f"area_account.py: hold buffer {inst} drives nothing")
+        load, pin = found[0]
+        pins = {p for _, p in found}
+        if "SCD" in pins:
+            kind = "scan data input"
+        elif any("u_macro" in i for i, _ in found):
+            kind = "SRAM input"
+        elif load == "PIN":
+            kind = "output port"
+        elif "D" in pins:
+            kind = "register data input"
+        else:
+            kind = "other cell input"
+        kinds[kind] += 1
+    return kinds
+
+
 def hold_by_stage(log_dir):
     counts = OrderedDict()
     for stage in STAGES:
@@ -137,24 +189,27 @@ def main():
         def_path, _, log_dir = paths.partition(",")
         table, other = account(def_path, sizes)
         holds = hold_by_stage(log_dir) if log_dir else None
-        results.append((label, table, other, holds))
+        results.append((label, table, other, holds, hold_by_end(def_path)))
     header = f"{'class':<10}" + "".join(f"{label + ' cells':>14}{label + ' um2':>14}" for label, *_ in results)
     print(header)
     for cls in CLASSES:
         row = f"{cls:<10}"
-        for _, table, _, _ in results:
+        for _, table, _, _, _ in results:
             row += f"{table[cls][0]:>14,}{table[cls][1]:>14,.0f}"
         print(row)
     row = f"{'total':<10}"
-    for _, table, _, _ in results:
+    for _, table, _, _, _ in results:
         row += f"{sum(v[0] for v in table.values()):>14,}{sum(v[1] for v in table.values()):>14,.0f}"
     print(row)
     for key in ("physical", "macros"):
         row = f"{key:<10}"
-        for _, _, other, _ in results:
+        for _, _, other, _, _ in results:
             row += f"{other[key][0]:>14,}{other[key][1]:>14,.0f}"
         print(row)
-    for label, _, _, holds in results:
+    for label, _, _, _, kinds in results:
+        print(f"hold buffers by the pin that they end at, {label}: "
+              + ", ".join(f"{kind} {count:,}" for kind, count in kinds.items()))
+    for label, _, _, holds, _ in results:
         if holds is not None:
             print(f"hold buffers put in by stage, {label}: "
                   + ", ".join(f"{stage} {count:,}" for stage, count in holds.items()))
