@@ -9,35 +9,34 @@ outline is an L in a bounding box of 1,972 x 1,479 um (2,916,588 um2),
 whose north-east notch belongs to the transceiver's receive ADC (section
 Pins).
 
-These notes describe release 4.0. Its function at the ports is that of
-release 3.1, cycle for cycle. Inside the block, the clock of every register
-group is gated in the cycles in which the group cannot load, to save power
-(specification, section Clock gates, and section Power below). Release 4.0
-is rebuilt from synthesis into the same chip slot. Its ports, outline, pins
-and pin order are those of 3.1, and the sign-off command's ``frozen`` check
-holds them against the routed 3.1 layout. The SRAMs stand where they stood.
-The spare cells are placed afresh, fill and density follow the rules of
-3.0, and every layer is routed anew, so the scan chains, the clock trees
-and every timing and power figure are new.
+These notes describe release 5.0, one layout of the block for the chip
+slot of 4.0 in two speed grades: 156 MHz and 143 MHz (specification,
+section Speed grades). Its function at the ports is that of release 4.0,
+bit for bit, and every port keeps its cycle. The RTL is 4.0's. The layout
+is rebuilt from synthesis against the 156 MHz constraints; its ports,
+outline, pins and pin order are those of 4.0, and the sign-off command's
+``frozen`` check holds them against the routed 4.0 layout. The SRAMs stand
+where they stood. The spare cells, scan chains, clock trees and every
+timing and power figure are new, so a chip that takes 5.0 times the block
+again with its views and runs its scan patterns anew.
 
-Release 3.1 made the AXI4-Lite port wait for the end of an AXI reset with
-a metal-only change on spare cells of the 3.0 layout. In 4.0 that gating
-is part of the RTL (section Resets), and nothing of the 3.1 change is left
-in the layout.
+Release 4.0 stays the 143 MHz release; 5.0 is the part for a modem clocked
+at 156 MHz, and is signed off at 143 MHz as well.
 
-The figures come from the 4.0 record run, ``make signoff
-SIGNOFF_FLAGS=--record`` on commit ``de88499`` (sign-off folder
-``build/signoff/saic_eq``).
+The figures come from the 5.0 record run, ``make signoff
+SIGNOFF_FLAGS=--record`` on commit ``c5935d9`` from a clean checkout
+(sign-off folders ``build/signoff/saic_eq_156`` and
+``build/signoff/saic_eq``), unless another run is named.
 
 Clocks
 ------
 
-=========  ==========  ===================================================
-pin        period      requirement
-=========  ==========  ===================================================
-core_clk   6.993 ns    11 x the 13 MHz reference
-axi_clk    13.986 ns   ``core_clk`` divided by two, synchronous to it
-=========  ==========  ===================================================
+=========  ==========  ==========  ===================================================
+pin        143 MHz     156 MHz     requirement
+=========  ==========  ==========  ===================================================
+core_clk   6.993 ns    6.410 ns    11 or 12 x the 13 MHz reference
+axi_clk    13.986 ns   12.820 ns   ``core_clk`` divided by two, synchronous to it
+=========  ==========  ==========  ===================================================
 
 The rising edges of ``axi_clk`` must fall on every other rising edge of
 ``core_clk`` at the block's pins, within 100 ps in either direction. The
@@ -54,22 +53,19 @@ these figures:
 =========  ===================  =====================  ===================
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
-core_clk   1.695 ns             1.073 ns               0.723 ns
-axi_clk    1.733 ns             1.085 ns               0.735 ns
+core_clk   1.684 ns             1.070 ns               0.721 ns
+axi_clk    1.706 ns             1.068 ns               0.723 ns
 =========  ===================  =====================  ===================
 
 Most registers on ``core_clk`` hang one clock gate below the tree, and
 the means are taken at the registers' clock pins, behind their gates. The
-slow and fast figures are the tree means of the clock report (``make
-clock-report``, with the sign-off run's extraction), and the typical ones
-come from the sign-off's timing. Inside the block the skew between
-registers is 0.154 ns at the slow corner. The port registers lie within 0.069 ns
-of the mean in function, and within 0.079 ns in shift, where
-``scan_en`` makes every register a port register (slow corner). Every SRAM
-clock pin arrives within 0.104 ns of the register mean at the slow
-corner and 0.042 ns at the fast one. The trees of 3.1 were those
-of 3.0, with means of 1.313 ns and 0.562 ns for ``core_clk``, so a chip tree
-balanced to 3.1 must be balanced again to the figures above.
+figures are the register means of the sign-off's port skew check in the
+5.0 record run (the same at both grades, since the tree does not depend on
+the period). The port registers lie within 0.059 ns of the mean in
+function, and within 0.098 ns in shift, where ``scan_en`` makes every
+register a port register (slow corner). The trees of 4.0 had means of
+1.695 and 0.723 ns for ``core_clk`` at the slow and fast corners, so a
+chip tree balanced to 4.0 must be balanced again to the figures above.
 
 In scan shift both clock pins carry the tester's 25 MHz (40 ns) clock, in
 phase and within the same 100 ps of each other.
@@ -134,8 +130,8 @@ first cycle after each reset, in mid-traffic. The run ``drops``, added in
 2.1, has one dropped burst in every core cycle and core reset pulses from
 under one cycle to 20 cycles at both ``axi_clk`` phases. The run
 ``axil_port``, added in 3.1, holds requests across an AXI reset and clears
-the interrupt. In the 4.0 record run all of the twelve runs passed
-on the RTL and on both netlists.
+the interrupt. In the 5.0 record run all of the twelve runs passed on the
+RTL and on both netlists, at 156 MHz and at 143 MHz.
 
 Timing budgets at the pins
 --------------------------
@@ -163,11 +159,10 @@ and an output of the block does not change before that edge. Every input is
 taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
 (section Views). The sign-off holds every port path to its budget at
-every corner and in both modes. In the 4.0 record run the outputs have at
-least +1.137 ns of setup slack (``s_axis_tready``, slow corner) and
-+0.151 ns of hold slack (``irq``, fast corner), against
-+1.774 ns (``s_axis_tready``) and +0.173 ns (``s_axil_rdata[24]``) in 3.0
-and 3.1. In function ``test_mode``,
+every corner and in both modes. In the 5.0 record run the outputs have at
+least +0.772 ns of setup slack at 156 MHz and +1.355 ns at 143 MHz
+(``s_axis_tready``, slow corner) and +0.164 ns of hold slack (``irq``,
+fast corner), against +1.137 ns and +0.151 ns in 4.0. In function ``test_mode``,
 ``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
 pins have none either (section Resets).
 
@@ -187,41 +182,36 @@ west across the TopMetal1 straps at a pitch of 150 um or less for each
 net, and must be joined to them by TopVia2 at every crossing. The block's
 static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
 y = 150 k um for ``VSS``, which gives 210 crossings for ``VDD`` and 198
-for ``VSS``, and feeds the grid only there. At the typical corner a
-crossing carries 0.086 mA on average on ``VDD`` (18.0 mA over
-210) and 0.091 mA on ``VSS`` (18.0 mA over 198), against 10 mA
-for one TopVia2 cut.
+for ``VSS``, and feeds the grid only there. At the typical corner at
+156 MHz the block draws about 18.7 mA (22.46 mW over 1.20 V), so a
+crossing carries about 0.089 mA on average on ``VDD`` (over 210) and
+0.095 mA on ``VSS`` (over 198), against 10 mA for one TopVia2 cut.
 TopMetal2 over the block belongs to the chip, and the notch belongs to the
 receive ADC.
 
 The block's own limit is a static drop of 2% per rail, from the crossings
 to the cells (specification, section Floorplan). The worst drop found is
-0.184% on ``VDD`` (2.20 mV) and 0.036% on ``VSS``
-(0.43 mV), static and with ideal supplies at those crossings. The
-drop of the chip's grid up to the crossings adds to the block's, so the
-chip's budget must hold both. We ask for a share of 0.3% per rail for the
-block, which covers the larger drop found about one and a half times (3.0
-and 3.1: 0.128%, for which 0.2% was asked), and leave the rest of the
-chip's budget to the chip's grid. The worst drop is higher than 3.1's at a
-lower power. It lies at (1237, 832) um on ``VDD``, near the notch's
-south-west corner; why it moved there from 3.1's (17.73, 431.09) um was not
-read.
+0.091% on ``VDD`` (1.09 mV) and 0.047% on ``VSS`` (0.56 mV) at 156 MHz,
+and 0.083% and 0.043% at 143 MHz, static and with ideal supplies at those
+crossings (4.0: 0.184% and 0.036%). The drop of the chip's grid up to the
+crossings adds to the block's, so the chip's budget must hold both. We ask
+for a share of 0.3% per rail for the block, as for 4.0. The worst ``VDD``
+point lies at (1269, 968) um, in the strip west of the notch that only the
+TopMetal1 ``VDD`` strap at x = 1,201.9 um feeds from above y = 802 um
+(runs, record Timing at 156 MHz).
 
-The workload draws 21.60 mW at the typical corner (1.20 V, 25 C),
-with both clocks at their functional periods. The clock network takes
-6.06 mW, the registers 9.88 mW, the logic 5.58 mW and the
-SRAMs 0.08 mW, and leakage is 0.037 mW of the total. Clock gating
-took the block's power from 38.20 mW in 3.1 to 21.60 mW in 4.0
-(specification, section Clock gates). Because most registers now take the
-clock only while their unit is busy, the current follows the phases of a
-burst, and the figures here are averages over the workload. The block
-holds 28,816 ``sg13g2_decap_8`` and 4,303 ``sg13g2_decap_4`` cells,
-about 1.10 nF between ``VDD`` and ``VSS`` (runs, record Decap before
-detailed routing).
-The activity comes from the testbench's sustained run (``workload``,
-665 us) on the layout's netlist without cell delays, so glitch power is
-left out, and the SRAMs' share rests on their Liberty views as the kit
-ships them. No figure was made at the slow or fast corner.
+The workload draws 22.46 mW at 156 MHz and 20.59 mW at 143 MHz at the
+typical corner (1.20 V, 25 C), with both clocks at the grade's periods
+(4.0: 21.60 mW at 143 MHz). At 156 MHz the clock tree takes 5.20 mW, the
+clock gates 0.76 mW, the registers 10.77 mW, the logic 5.63 mW and the
+SRAMs 0.09 mW, and leakage is 0.037 mW of the total (record Timing at 156
+MHz). Because most registers take the clock only while their unit is
+busy, the current follows the phases of a burst, and the figures here are
+averages over the workload. The activity comes from the testbench's
+sustained run (``workload``) on the layout's netlist without cell delays,
+so glitch power is left out, and the SRAMs' share rests on their Liberty
+views as the kit ships them. No figure was made at the slow or fast
+corner.
 
 Scan
 ----
@@ -229,20 +219,21 @@ Scan
 The block has full scan with eight chains, each from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock:
 
-=========  ==========  ============  =================
-chains     clock       flops, 4.0    flops, 3.0 and 3.1
-=========  ==========  ============  =================
-0          core_clk    1,176         1,174
-1 and 2    core_clk    1,177 each    1,175 each
-3          core_clk    1,176         1,175
-4 to 6     core_clk    1,177 each    1,175 each
-7          axi_clk     102           102
-all                    8,339         8,326
-=========  ==========  ============  =================
+=========  ==========  ===================  ===================
+chains     clock       flops, 4.0 and 5.0   flops, 3.0 and 3.1
+=========  ==========  ===================  ===================
+0          core_clk    1,176                1,174
+1 and 2    core_clk    1,177 each           1,175 each
+3          core_clk    1,176                1,175
+4 to 6     core_clk    1,177 each           1,175 each
+7          axi_clk     102                  102
+all                    8,339                8,326
+=========  ==========  ===================  ===================
 
-Every register of the block is on a chain, and no spare flop is. The 4.0
-chains are stitched anew by location, so patterns made for 3.1 or earlier
-releases do not fit 4.0. The order of each chain is traced from the routed
+Every register of the block is on a chain, and no spare flop is. The 5.0
+chains are stitched anew by location on the new placement, with the
+lengths of 4.0, so patterns made for 4.0 or earlier releases do not fit
+5.0. The order of each chain is traced from the routed
 netlist by ``make scan-sim`` into ``build/sims/scan-sim/chains.txt``, and
 ``make signoff`` shifts a pattern of 512 bits through every chain of the
 routed netlist.
@@ -298,8 +289,9 @@ group has two scan flops with reset (``sg13g2_sdfrbpq_1``) and one each of
 start with ``spare_`` followed by the group number, and their inputs are
 tied low through the group's five ``sg13g2_tielo`` cells (nets
 ``spare_N_low_K``). Outputs are open. The cells are fixed, every register
-lies within 192 um of Manhattan distance of a group, and the routed netlist
-of the views holds them. No spare is in use in 4.0. A spare flop has no
+lies within 222 um of Manhattan distance of a group (38 groups in 5.0, 44
+in 4.0), and the routed netlist of the views holds them. No spare is in
+use in 5.0. A spare flop has no
 clock and is on no chain. A change that uses one must clock it from a leaf
 of its clock's tree and stitch it into a chain of that clock. A change that uses any
 spare must run the sign-off again on the changed layout.
@@ -350,8 +342,8 @@ Known weaknesses
 What is not signed off
 ----------------------
 
-The verdicts of the 4.0 record and release runs are given in Releases of
-``saic_eq``, section Release 4.0. The density configuration beside the
+The verdicts of the 5.0 record run are given in Releases of ``saic_eq``,
+section Release 5.0; 5.0 has had no release run yet. The density configuration beside the
 main one stays open on the seven rules listed in ``signoff/pending``.
 These points stand outside what the main configuration judges:
 
@@ -437,8 +429,8 @@ pin                      layer   position (um)       direction  clock
 The tables are printed by ``make pin-table`` (``flow/pin_table.py``) from
 the routed DEF and the slow timing model of the 2.0 closure run on commit
 ``4221619``. Every later release keeps every pin, its layer and its
-position, and the ``frozen`` check of 4.0 holds pins, pin order and
-outline against the routed 3.1 layout. No pin lies on the north or east
+position, and the ``frozen`` check of 5.0 holds pins, pin order and
+outline against the routed 4.0 layout. No pin lies on the north or east
 edge or on an edge of the notch.
 
 Pins whose clock is "none" have no arc in the functional model. The scan
@@ -486,8 +478,10 @@ file                        contents                   mode    corner           
 ``saic_eq_fast.lib``        timing model               func    fast, 1.32 V, -40 C     ``make views``
 ``slow_1p08V_125C.spef``    parasitics, maximum RC     all     slow                    ``make signoff-run``
 ``fast_1p32V_m40C.spef``    parasitics, minimum RC     all     fast                    ``make signoff-run``
-``saic_eq_func.sdc``        constraints as resolved    func    slow                    ``make views``
-                            on the routed clock trees
+``saic_eq_func_156.sdc``    constraints as resolved    func    slow                    ``make views``
+                            on the routed trees, the
+                            156 MHz grade
+``saic_eq_func_143.sdc``    the same, 143 MHz grade    func    slow                    ``make views``
 ``saic_eq_shift.sdc``       constraints as resolved    shift   slow                    ``make views``
                             on the routed clock trees
 ``vectors/``                the reference model's      func    none                    ``make views``
@@ -495,13 +489,16 @@ file                        contents                   mode    corner           
                             format
 ==========================  =========================  ======  ======================  =====================
 
-``make views`` makes them from the 4.0 layout, and ``make signoff`` runs
-it. The GDS holds the block's fill on each metal layer's fill datatype and
+``make views`` makes them from the 5.0 layout, and ``make signoff`` runs
+it. One layout serves both speed grades: the GDS, abstract, netlist,
+timing models and parasitics are the same for both, and only the
+functional constraints differ, by the core period and what derives from it
+(specification, section Speed grades). The timing models are written under
+the 156 MHz constraints; their arcs do not depend on the period. The GDS holds the block's fill on each metal layer's fill datatype and
 the L outline on prBoundary, and the netlist holds the spare cells. The
 timing models have the ports of every release since 2.0, but every arc is
-the new layout's, so a chip that takes 4.0 must time the block again with
-these views. The views of 3.1 are built at its commit ``de2e6b4`` (``make
-eco-views`` there).
+the new layout's, so a chip that takes 5.0 must time the block again with
+these views. The views of 4.0 are built at its commit ``9a20b85``.
 
 ``make views`` copies the GDS and the parasitics, and writes the rest.
 The abstract gives the L as a polygon on the OVERLAP layer, so a placer

@@ -22,7 +22,7 @@ Ports
 =====================  =====  ======  ========  ==========================================
 port                   dir    width   clock     function
 =====================  =====  ======  ========  ==========================================
-``core_clk``           in     1                 core clock, 143 MHz
+``core_clk``           in     1                 core clock, 143 or 156 MHz (speed grade)
 ``axi_clk``            in     1                 register clock, ``core_clk`` / 2
 ``core_rst_n``         in     1       async     core domain reset, active low
 ``axi_rst_n``          in     1       async     register domain reset, active low

@@ -5,6 +5,72 @@ Each release is named by its commit. To build one, check out its commit
 and run ``make signoff`` there (``git checkout COMMIT``, then ``make
 signoff``).
 
+Release 5.0
+-----------
+
+Release 5.0 is a 156 MHz speed grade of the block for the same chip slot
+(specification, section Speed grades): one layout, signed off at 156 MHz
+by the locked limits of that grade and at 143 MHz by the mission's limits.
+Its function is that of 4.0, bit for bit, and every port keeps its cycle;
+the RTL is 4.0's (``611e9f4``), unchanged. Ports, outline, pins and pin
+order are those of 4.0, held by the sign-off command's ``frozen`` check
+against the routed 4.0 layout, which ``make slot-reference`` builds from
+``9a20b85``. The netlist is synthesized and laid out against the 156 MHz
+constraints. Release 4.0 stays the 143 MHz release of the handset platform
+that it was made for; 5.0 is the 156 MHz part.
+
+Contents
+~~~~~~~~
+
+* ``signoff/saic_eq_156.limits.toml``, the locked limits of the 156 MHz
+  grade, and ``signoff/saic_eq_156.toml`` beside ``signoff/saic_eq.toml``;
+  both include ``signoff/saic_eq_common.toml``, which holds no limit, and
+  each runs the testbench and the power workload at its own period
+  (``design_156.json``, generated from ``design.json`` by
+  ``flow/design_grade.py``, with its check and bad case in CI). Goals:
+  ``power_mw`` at most 26.5 at 156 MHz and 24.0 at 143 MHz,
+  ``synth_cells`` at most 46,000 at both.
+* Functional constraints that take the core period from the grade, with
+  ``axi_clk`` and the reset inputs' half-period bound derived from it and
+  nothing else changed.
+* Layout settings: high effort in every stage, spare slack given back as
+  area in placement and setup repair (setup repairs without a utilization
+  cap), and a spare pitch of 220 um (38 groups, 44 in 4.0); four layout
+  threads. Eleven trial layouts chose them (record Timing at 156 MHz).
+* ``make timing-classes``, which groups the failing endpoints of a layout
+  by unit and by cause, with its bad case; ``make area-account``, the
+  placed cell area by class against 4.0 with the hold buffers by stage and
+  by the pin that they end at.
+* Hand-off views with the functional constraints of both grades
+  (``saic_eq_func_156.sdc``, ``saic_eq_func_143.sdc``); the rest is the one
+  layout's.
+* Review findings N1 to N5 from the review of the 5.0 plan, the
+  specification's section Speed grades, and the records of the count at
+  6.410 ns before and after.
+
+What was run
+~~~~~~~~~~~~
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` on ``c5935d9``
+from a clean checkout and an empty build folder, rebuilt synthesis,
+layout, fill, GDS and views from the committed files, built the routed
+4.0 layout from ``9a20b85`` for the ``frozen`` check, and ran every check
+of the sign-off command on both configurations, the kit's density rules in
+their own configuration and every own check with its bad case. It gave
+``SIGNOFF PASS`` for ``saic_eq_156`` (30 checks, the record written) with
+setup +0.110 ns, hold +0.114 ns and ``power_mw`` 22.46 mW against the goal
+of 26.5, and ``SIGNOFF PASS`` for ``saic_eq`` (30 checks) with setup +0.693 ns, hold +0.114 ns and
+20.59 mW against the goal of 24.0 (record Timing at 156 MHz). The
+density configuration, the views and the own checks ran after the two
+sign-offs; their outcome is given below. A
+first record run on ``b5331b9`` was stopped after its 156 MHz sign-off had
+failed the ``electrical`` check on one SRAM input's slew, which the ECO
+stage of ``c5935d9`` mends.
+
+No release run has been made on 5.0, so 5.0 is recorded and not released,
+and 4.0 stays the released design. CI (``make ci``) passed 17 of 17 steps
+in 1,128 s on ``b5331b9`` with an empty HOME.
+
 Release 4.0
 -----------
 

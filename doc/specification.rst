@@ -8,8 +8,8 @@ antennas, and solves a joint space-time filter and channel by a QR update
 with Givens rotations. An 8-state Viterbi detector then decides the burst,
 and a second, blind pass over all 145 symbol rows refines filter and
 channel and gives every data bit an 8-bit reliability. It runs on one core
-clock of 143 MHz in IHP SG13G2, with an AXI4-Lite port for configuration
-and status.
+clock of 143 MHz or, from release 5.0, 156 MHz in IHP SG13G2 (section
+Speed grades), with an AXI4-Lite port for configuration and status.
 
 This document is the specification that the reference model, the RTL and
 the testbench follow. It describes release 4.0, whose function is that of
@@ -1173,6 +1173,12 @@ share of the placed cells          1.4%, 1.0% without tie cells
 area                               11,781 um2, 0.49 points
 farthest register from a group     192 um (at most 250 allowed)
 =================================  ============================
+
+Release 5.0 widens the grid to 220 um, so that the spares give back area
+for timing at 156 MHz: the grid gives 29 groups and the registers nine
+more, 38 groups of 684 cells and 10,411 um2 (44 groups and 792 cells in
+4.0), with every register within 222 um of a group. A pitch of 225 um left
+34 groups on the 5.0 placement, under the 36 required.
 
 The groups are made in the placement stage after the scan chains are
 stitched, under the name prefix ``spare_``, legalized and then fixed, so

@@ -75,6 +75,18 @@ release 3.1, make signoff on de2e6b4      sign-off    +0.343     0         +0.10
 4.0, port buffer in estimate, daf83e6     ECO, fill   +0.273     0         +0.107/+0.263   0         n/a    983,122     55,325
 4.0 record, make signoff on de88499       sign-off    +0.157     0         +0.109/+0.292   0         0      983,122     55,325
 release 4.0, make signoff on 9a20b85      sign-off    +0.157     0         +0.109/+0.292   0         0      983,122     55,325
+4.0 layout at 6.410 ns (sign-off slack)   sign-off    -0.426     -41.96    +0.109/n/a      n/a       n/a    983,122     55,325
+5.0 trial e1, default effort              route       +0.107     0         n/a             0         n/a    988,527     n/a
+5.0 trial e2, high effort                 route       +0.392     0         n/a             0         n/a    n/a         n/a
+5.0 trial e4, high, pitch 210             ECO, fill   +0.385     0         +0.101/+0.317   0         n/a    992,618     57,036
+5.0 trial e5, high, pitch 225             ECO, fill   +0.362     0         +0.110/+0.347   0         n/a    988,578     56,791
+5.0 trial e6, e4 with power recovery      ECO, fill   +0.222     0         +0.101/+0.316   0         n/a    990,454     57,044
+5.0 trial e7, e5 with slack given back    ECO, fill   +0.132     0         +0.118/+0.353   0         n/a    982,127     56,508
+5.0 trial e8, e5, area per period 0.6     ECO, fill   +0.332     0         +0.112/+0.320   0         n/a    993,179     57,513
+5.0 trial e9, e7 and e8                   ECO, fill   +0.116     0         +0.122/+0.385   0         n/a    982,672     56,710
+5.0 trial e10, e7, pitch 215              ECO, fill   +0.116     0         +0.114/+0.315   0         n/a    986,587     56,971
+5.0 trial e11, e7, pitch 220              ECO, fill   +0.159     0         +0.116/+0.354   0         n/a    980,527     56,313
+RECORD_ROWS
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
@@ -123,6 +135,9 @@ Power recovery of release 4.0            the fold on 54e9ef1, four layouts of th
 Worst setup paths of release 4.0         layout of de88499 with a parasitics run
 Sign-off of release 4.0                  make signoff --record on de88499 from a clean
                                          checkout, and the release run
+Timing at 156 MHz: release 5.0           4.0 layout at 6.410 ns, trials e1 to e11, make
+                                         signoff --record on b5331b9 (stopped) and
+                                         c5935d9 from clean checkouts
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
