@@ -86,7 +86,9 @@ release 4.0, make signoff on 9a20b85      sign-off    +0.157     0         +0.10
 5.0 trial e9, e7 and e8                   ECO, fill   +0.116     0         +0.122/+0.385   0         n/a    982,672     56,710
 5.0 trial e10, e7, pitch 215              ECO, fill   +0.116     0         +0.114/+0.315   0         n/a    986,587     56,971
 5.0 trial e11, e7, pitch 220              ECO, fill   +0.159     0         +0.116/+0.354   0         n/a    980,527     56,313
-RECORD_ROWS
+5.0 e11 with SRAM slew ECO (trial)        ECO, fill   +0.159     0         +0.116/+0.354   0         n/a    980,618     56,323
+5.0 record, make signoff on b5331b9       sign-off    +0.110     0         +0.114/n/a      0         n/a    980,527     56,313
+5.0 record, make signoff on c5935d9       sign-off    +0.110     0         +0.114/+0.350   0         0      980,618     56,323
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
