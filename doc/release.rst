@@ -60,9 +60,11 @@ their own configuration and every own check with its bad case. It gave
 ``SIGNOFF PASS`` for ``saic_eq_156`` (30 checks, the record written) with
 setup +0.110 ns, hold +0.114 ns and ``power_mw`` 22.46 mW against the goal
 of 26.5, and ``SIGNOFF PASS`` for ``saic_eq`` (30 checks) with setup +0.693 ns, hold +0.114 ns and
-20.59 mW against the goal of 24.0 (record Timing at 156 MHz). The
-density configuration, the views and the own checks ran after the two
-sign-offs; their outcome is given below. A
+20.59 mW against the goal of 24.0 (record Timing at 156 MHz). All 34
+steps of ``make signoff`` passed: the density configuration stayed open on
+the seven rules of ``signoff/pending`` alone, as in 4.0, and every own
+check passed with its bad case. The failing endpoints by class
+(``runs/timing_classes_5p0_at_156.rst``) are none at either corner. A
 first record run on ``b5331b9`` was stopped after its 156 MHz sign-off had
 failed the ``electrical`` check on one SRAM input's slew, which the ECO
 stage of ``c5935d9`` mends.

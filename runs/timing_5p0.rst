@@ -162,6 +162,15 @@ failing endpoints, setup and hold           0               0
 synthesized cells (sign-off count)          45,949          45,949
 ==========================================  ==============  ==============
 
+``make timing-classes`` in the record run, on its 156 MHz extraction,
+finds no failing endpoint for setup at the slow corner or for hold at
+either (``runs/timing_classes_5p0_at_156.rst``, written by
+``flow/timing_classes.py``). The clock report of the record run gives the
+worst clock gate enable +0.710 ns of setup and +0.216 ns of hold at 156
+MHz (4.0: +0.519 ns of setup at 143 MHz, -0.064 ns at 6.410 ns), a
+register skew of 0.185 ns at the slow corner (4.0: 0.154 ns) and every
+SRAM clock pin within 0.130 ns of the register mean.
+
 Every class of the count before is closed at both grades. The worst
 setup path at 156 MHz is the rotator's ``s_operand[2]`` into
 ``product_q[3][30]`` (644 um); it is not among the 25 worst endpoints of
