@@ -314,10 +314,9 @@ and its global TopMetal2 minimum fails for want of TopMetal2. In the chip
 the notch holds the receive ADC and the chip's fill, and TopMetal2 is the
 chip's, so the chip's density run judges those windows and that rule.
 The project's own check (``make density``) measures every window of the
-kit's rules over its part inside the L, with the kit's limits. In the 4.0
-record run every window lay between 33.2% and 56.1% on
-every layer, and Activ stood at 35.97% over the L against its
-global minimum of 35%. TopMetal2 is 0% in the block.
+kit's rules over its part inside the L, with the kit's limits. In the 5.0
+record run every window lay between 32.9% and 56.5% on every layer, and
+Activ stood at 35.97% over the L against its global minimum of 35%. TopMetal2 is 0% in the block.
 
 Known weaknesses
 ----------------
