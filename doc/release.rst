@@ -19,6 +19,11 @@ against the routed 4.0 layout, which ``make slot-reference`` builds from
 constraints. Release 4.0 stays the 143 MHz release of the handset platform
 that it was made for; 5.0 is the 156 MHz part.
 
+The layout closed both grades without an RTL change or an added cycle, so
+the 5.0 RTL freeze is the 4.0 RTL, ``611e9f4``, and ``burst_cycles`` stays
+15,746 against the budget of 18,000. A later change to the RTL must name
+its reason, which is a report, a review finding or a failing test.
+
 Contents
 ~~~~~~~~
 

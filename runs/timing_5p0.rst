@@ -312,7 +312,8 @@ What was not run
 ----------------
 
 No RTL change and no added cycle were tried, since the layout closed both
-grades without them. The trials were not repeated at other thread counts.
+grades without them. No release run (``--release`` from a clean checkout)
+was made on 5.0. The trials were not repeated at other thread counts.
 The classes rest on the rules above, applied to the sign-off's own paths;
 a path can have more than one cause, and only the first that holds is
 counted.
