@@ -69,14 +69,26 @@ signoff-ci:
 
 # The CI run: model, units, sign-off's source checks, the flow through
 # placement with its checks, equivalence of the placed netlist with its bad
-# case in reset, and the early sign-off of the placed design
-CI_STEPS := docs design-grade-check design-grade-bad timing-classes-bad model unit sram-models sram-models-bad signoff-ci bench-156 gate-activity gate-activity-bad gate-activity-mutants ci-flow equiv equiv-reset-bad early
+# case in reset, and the early sign-off of the placed design. Two lanes run
+# side by side, since they share no file: the source checks and benches, and
+# the flow with what reads the placed design. Each step's output goes to
+# build/ci/STEP.log and is printed in order once both lanes end; a step
+# without a result counts as failed.
+CI_LANE_SOURCES := docs design-grade-check design-grade-bad timing-classes-bad model unit sram-models sram-models-bad \
+                   signoff-ci bench-156 gate-activity gate-activity-bad gate-activity-mutants
+CI_LANE_FLOW := ci-flow equiv equiv-reset-bad early
+CI_STEPS := $(CI_LANE_SOURCES) $(CI_LANE_FLOW)
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf build/ci && mkdir -p build/ci
+	@run_lane() { for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo pass > build/ci/$$step.result; \
+	    else echo fail > build/ci/$$step.result; fi; done; }; \
+	run_lane $(CI_LANE_SOURCES) & run_lane $(CI_LANE_FLOW) & wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    echo "== $$step"; cat build/ci/$$step.log 2>/dev/null; \
+	    if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
