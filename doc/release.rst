@@ -76,7 +76,9 @@ stage of ``c5935d9`` mends.
 
 No release run has been made on 5.0, so 5.0 is recorded and not released,
 and 4.0 stays the released design. CI (``make ci``) passed 17 of 17 steps
-in 1,128 s on ``b5331b9`` with an empty HOME.
+with an empty HOME in 1,128 s on ``b5331b9`` and in 1,345 s on
+``dd6ee6f``, over its 20 minutes, with the steps in one lane; in two lanes
+it passed 17 of 17 in 734 s on ``a5e078f``.
 
 Release 4.0
 -----------
