@@ -78,7 +78,7 @@ run   change against the flow of 4.0                flow WNS   sign-off    hold 
                                                     ECO (ns)   156 (ns)    (ns)    routed
 ====  ============================================  =========  ==========  ======  ======  =====================
 e1    none (default effort)                         +0.107     +0.049      +0.100  55.6%   over the band
-e2    ``set_effort high`` in every stage            +0.392     +0.363      +0.104  55.3%   over the band
+e2    high router effort in every stage             +0.392     +0.363      +0.104  55.3%   over the band
 e3    e1 with the tree builder's useful skew 0.3    +0.107     +0.049      +0.100  55.6%   same layout as e1
 e4    e2, spare pitch 210 um (39 groups)            +0.385     +0.334      +0.102  55.2%   over the band
 e5    e2, spare pitch 225 um (36 groups)            +0.362     +0.341      +0.106  55.0%   55.04%, fails
@@ -94,6 +94,7 @@ e11   e7, spare pitch 220 um (38 groups)            +0.159     +0.110      +0.11
                                                                                            at 143 MHz
 ====  ============================================  =========  ==========  ======  ======  =====================
 
+The router's settings of each trial are named in ``tools/README.rst``.
 e1 to e3 ran before this record's other runs on the same netlist; their
 figures are from their own logs, and e2's layout was overwritten before its
 area was counted. Hold is the sign-off's at the fast corner (the flow's
