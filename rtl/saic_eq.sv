@@ -128,6 +128,7 @@ module saic_eq #(
   logic  [7:0] desc_blind_shift;
   logic [23:0] desc_diag_load;
   logic        receiving;
+  logic        finishing;
 
   sample_in u_sample_in (
     .clk              (core_clk),
@@ -154,7 +155,8 @@ module saic_eq #(
     .desc_blind_shift (desc_blind_shift),
     .desc_diag_load   (desc_diag_load),
     .drop_mod4        (drop_mod4),
-    .receiving        (receiving)
+    .receiving        (receiving),
+    .finishing        (finishing)
   );
 
   // sample buffers, read by the bank under processing
@@ -485,8 +487,11 @@ module saic_eq #(
   );
 
   // core status, a register so the register side reads a flop
+  // A burst counts in banks_full from the edge of its tlast, when it leaves
+  // receiving, through its finish to its release. A bank being finished is
+  // not full and the other may be, so the count stays within two.
   logic [1:0] banks_full_count;
-  assign banks_full_count = {1'b0, bank_full[0]} + {1'b0, bank_full[1]};
+  assign banks_full_count = {1'b0, bank_full[0]} + {1'b0, bank_full[1]} + {1'b0, finishing};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin

@@ -33,7 +33,8 @@ module sample_in (
   output logic [1:0][3:0]  desc_blind_shift,
   output logic [1:0][11:0] desc_diag_load,
   output logic [1:0]       drop_mod4,
-  output logic             receiving
+  output logic             receiving,
+  output logic             finishing
 );
 
   logic        discarding;
@@ -200,6 +201,10 @@ module sample_in (
   // The bank is marked full two cycles after its tlast, when the last
   // sample has reached the buffer, so a read can never overtake it.
   assign finish_set = {finish_pending[1] & finish_bank[1], finish_pending[1] & ~finish_bank[1]};
+
+  // A bank whose finish is pending already holds its burst, which has left
+  // receiving, so the status counts it with the full banks.
+  assign finishing = finish_pending[0] | finish_pending[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
