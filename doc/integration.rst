@@ -75,11 +75,13 @@ Resets
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and may be asserted at any
 time, also one without the other. The block takes each into its domain on
-clock edges, so the clocks must run while a reset is asserted, and a reset
-pulse must last at least four cycles of its domain's clock. Within three
-clock edges every port of the domain is idle. The wire from each reset pin
-to its synchronizer is held to 3.5 ns, and no clock edge at the chip
-relates to the pins.
+clock edges, so the clocks must run while a reset is asserted, and an
+``axi_rst_n`` pulse must last at least four cycles of ``axi_clk``. A
+shorter ``core_rst_n`` pulse, even one shorter than a cycle, acts as a
+core reset by every rule of this section. Within three clock edges every
+port of the domain is idle. The wire from each reset pin to its
+synchronizer is held to half a core period, 3.4965 ns at 143 MHz and
+3.205 ns at 156 MHz, and no clock edge at the chip relates to the pins.
 
 A core reset alone loses every burst in the sample buffers, every soft
 value not yet sent and the per-burst results. It cuts a soft packet in
@@ -280,8 +282,8 @@ themselves are covered by no test of the block.
 Spare cells
 -----------
 
-The block holds 44 spare groups for metal-only changes after tape-out, 792
-cells of 12,055 um2 in all, spread over the standard-cell area of the L
+The block holds 38 spare groups for metal-only changes after tape-out, 684
+cells of 10,411 um2 in all, spread over the standard-cell area of the L
 with the arm beside the notch (specification, section Spare cells). Each
 group has two scan flops with reset (``sg13g2_sdfrbpq_1``) and one each of
 ``xor2``, ``nor2b``, ``a21o``, ``a21oi``, ``or2``, ``and2``, ``o21ai``,
@@ -289,8 +291,8 @@ group has two scan flops with reset (``sg13g2_sdfrbpq_1``) and one each of
 start with ``spare_`` followed by the group number, and their inputs are
 tied low through the group's five ``sg13g2_tielo`` cells (nets
 ``spare_N_low_K``). Outputs are open. The cells are fixed, every register
-lies within 222 um of Manhattan distance of a group (38 groups in 5.0, 44
-in 4.0), and the routed netlist of the views holds them. No spare is in
+lies within 222 um of Manhattan distance of a group, and the routed
+netlist of the views holds them. No spare is in
 use in 5.0. A spare flop has no
 clock and is on no chain. A change that uses one must clock it from a leaf
 of its clock's tree and stitch it into a chain of that clock. A change that uses any

@@ -95,8 +95,9 @@ Registers
 ---------
 
 All registers are 32 bits wide at word-aligned byte addresses. Writes take
-``s_axil_wstrb`` into account byte by byte. A read of an unmapped address
-returns 0, a write to it is ignored, and both answer OKAY.
+``s_axil_wstrb`` into account byte by byte. An address whose two low bits
+are not 0 is unmapped. A read of an unmapped address returns 0, a write to
+it is ignored, and both answer OKAY.
 
 =======  ==============  ======  ===========================================================
 offset   name            access  fields
@@ -135,7 +136,11 @@ reset, wrapping at 65,536. Each event counts exactly once, whichever
 another, also with one burst dropped in every core cycle for any length of
 time. A burst is dropped at the core edge at which its ``tlast`` transfer
 is taken, and the drop reaches ``drop_count`` and ``IRQ_STATUS.drop`` on
-the second or third ``axi_clk`` edge after that core edge.
+the second or third ``axi_clk`` edge after that core edge. A done reaches
+``done_count`` and ``IRQ_STATUS.done`` at the first ``axi_clk`` edge after
+the core edge at which processing ends. That edge writes the burst's last
+soft value into the store. With the soft stream idle and ready, the
+packet's first word is taken four core edges later.
 
 Release 2.0 set ``IRQ_STATUS.drop`` and counted a drop one ``axi_clk`` edge
 earlier. It passed drops to the register side at most one in two core
@@ -150,7 +155,15 @@ resets to 0 with the core (section Resets).
 ``busy`` while the equalizer processes a burst, ``banks_full`` the number
 of banks that hold a burst not yet released, ``soft_regions`` the number
 of soft-store regions not yet fully sent, and ``receiving`` while a burst
-is in mid-transfer.
+is in mid-transfer. A read taken at an ``axi_clk`` edge returns ``STATUS``
+as the core stood two core edges earlier, and ``RESULT`` as it stood one
+core edge earlier. A burst counts in ``receiving`` up to its ``tlast``
+transfer and in ``banks_full`` from the core edge that takes its ``tlast``
+until its bank is released, so every read counts an accepted burst in one
+of the two. ``busy`` rises at the third core edge after the ``tlast`` of a
+burst that finds the equalizer idle. ``soft_regions`` counts a region from
+the write of its first soft value until its last word is taken.
+``receiving`` is 0 while the stream discards after a core reset.
 
 Requests that meet
 ------------------
@@ -163,7 +176,7 @@ AXI write and read of one address accepted together     the read returns the val
 ``RESULT``, ``STATUS`` or ``COUNT`` read while updated  old or new value, order free; all bits of one register come from the same cycle
 two events in one ``axi_clk`` cycle                     both count
 soft-store write and stream read in one cycle           the write goes first and the stream may pause one cycle
-``CONFIG`` written in the cycle of a ``tlast``          old or new value for that burst, order free; every field from the same write
+``CONFIG`` written in the cycle of a ``tlast``          a write taken at an ``axi_clk`` edge before the ``tlast`` edge applies to that burst, and one taken at that edge or later to later bursts, every field from the same write
 ======================================================  =====================================================
 
 Resets
@@ -171,10 +184,11 @@ Resets
 
 Both resets may be asserted at any time. Each is taken into its domain on
 clock edges (specification, section Clocks, resets and modes), so the clocks must
-run during reset and a pulse must last at least four cycles of its clock.
-The event counting of releases 2.1 to 3.1 is exact for a core reset pulse
-of any length, also one shorter than a core cycle, and that of release 2.0
-was not (see below).
+run during reset and an ``axi_rst_n`` pulse must last at least four cycles
+of ``axi_clk``. A shorter ``core_rst_n`` pulse, even one shorter than a
+cycle, acts as a core reset by every rule of this section, because the
+synchronizer stretches any pulse to a synchronized reset of at least two
+core cycles.
 Within three clock edges of a reset's assertion every port of that domain
 is idle: ``s_axis_tready``, ``m_axis_tvalid``, the AXI4-Lite ready and
 valid outputs and ``irq`` are 0. In release 3.1 no port accepts a transfer

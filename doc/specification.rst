@@ -620,8 +620,11 @@ domain, port handshakes included, takes it synchronously. Data registers
 that are always written before they are read have no reset. A reset asserted in one
 domain therefore changes no flop between two clock edges, and the other
 domain never samples a torn value. The clocks must run while a reset is
-asserted, and a reset pulse must last at least four cycles of its domain's
-clock. What a reset of each domain alone does is specified in the document
+asserted, and an ``axi_rst_n`` pulse must last at least four cycles of
+``axi_clk``. A shorter ``core_rst_n`` pulse, even one shorter than a
+cycle, acts as a core reset by every rule of the interface's section
+Resets, because the synchronizer stretches any pulse to a synchronized
+reset of at least two core cycles. What a reset of each domain alone does is specified in the document
 ``saic_eq`` interface, section Resets, and the edges at which the ports
 stop and start again in section Resets at the ports below.
 
@@ -809,7 +812,8 @@ Handshake. ``awready`` and ``wready`` come from the flop ``write_ready``,
 and ``arready`` from ``read_ready``. Such a flop is set at an edge at which
 it sees its request (AW with W, or AR) and no response of its channel
 pending, and cleared at the next edge, at which the request is taken. A
-request is therefore taken at the second edge at which the master holds
+response taken at an edge is still pending at that edge, so the ready is
+set at the next one. A request is therefore taken at the second edge at which the master holds
 it, and the first request after a reset is taken at Er + 2, two edges
 after the release, however early it was raised (design review G2). In
 3.1 each ready leaves the block ANDed with the synchronized AXI reset. The
@@ -913,7 +917,12 @@ own delay and the leaf buffer below it (about 0.5 ns at the slow corner),
 so every enable comes from flops, or from a shallow expression of flops,
 near the gate. The sample input's held transfer stays on the free clock,
 since its enable would come from ``s_axis_tvalid``, which arrives 3.1 ns
-into the cycle. The row builder's unit gate takes the filter's row request,
+into the cycle. The two descriptor gates of ``sample_in`` are the one
+exception. They load the descriptor at the transfer of a legal ``tlast``,
+so their enable comes from ``s_axis_tvalid`` and ``s_axis_tlast`` at the
+pins. Sign-off times that enable with the port delays and it passes, and
+the clock report lists its setup and hold with those of the other gates
+(``u_sample_in.g_desc[0].u_gate`` and ``g_desc[1]``). The row builder's unit gate takes the filter's row request,
 a compare of flops in the filter. The clock report lists the setup and
 hold of every enable.
 
@@ -1146,7 +1155,7 @@ Spare cells
 
 A change after tape-out that needs only a few gates is made in the metal
 layers, with spare cells that stand in the layout from the start. The
-block has 43 spare groups spread over the standard-cell area of the L, the
+block has 38 spare groups spread over the standard-cell area of the L, the
 arm beside the notch included. A group holds the kinds of cell that the
 2.1 change needed: two scan flops with reset and one each of XOR2, NOR2B,
 A21O, A21OI, OR2, AND2, O21AI, NAND2, NOR2, MUX2 and an inverter, 13 cells
@@ -1155,30 +1164,27 @@ whose 35 inputs are tied low through five tie cells of seven loads each
 The outputs are left open. A spare flop has its clock, data, scan and reset
 pins at 0, so it is no clock sink, sits in reset and is on no chain.
 
-Two budgets set the count. About 1% of the 53,000 placed cells is about
-530 spare gates and flops, or about 41 groups of 13. The floorplan check
-allows 55% utilization over the L core, and 2.1 routed at 54.4%, so about
-0.6 points or 14,300 um2 are left, or about 52 groups. The groups stand on
-every other point of a square grid of 190 um (a checkerboard), so every
-point of the core is within 190 um of Manhattan distance of a group, and
-a register that a macro or the notch leaves farther away gets a group of
-its own near it. The grid gives 39 groups and the registers four more:
+Two budgets bound the count. About 1% of the 56,000 placed cells is about
+560 spare gates and flops, or about 43 groups of 13, and the utilization
+of the L core must stay within 53% +- 2%. At 156 MHz the area is worth
+more to timing than spares beyond the 36 required, so the groups stand on
+every other point of a square grid of 220 um (a checkerboard). Every point
+of the core is then within 220 um of Manhattan distance of a group, and a
+register that a macro or the notch leaves farther away gets a group of its
+own near it. The grid gives 29 groups and the registers nine more:
 
 =================================  ============================
-quantity                           release 3.0
+quantity                           layout
 =================================  ============================
-groups                             43 (at least 36 required)
-cells, spare gates and flops       774, 559 without tie cells
-share of the placed cells          1.4%, 1.0% without tie cells
-area                               11,781 um2, 0.49 points
-farthest register from a group     192 um (at most 250 allowed)
+groups                             38 (at least 36 required)
+cells, spare gates and flops       684, 494 without tie cells
+share of the placed cells          1.2%, 0.9% without tie cells
+area                               10,411 um2, 0.43 points
+farthest register from a group     222 um (at most 250 allowed)
 =================================  ============================
 
-Release 5.0 widens the grid to 220 um, so that the spares give back area
-for timing at 156 MHz: the grid gives 29 groups and the registers nine
-more, 38 groups of 684 cells and 10,411 um2 (44 groups and 792 cells in
-4.0), with every register within 222 um of a group. A pitch of 225 um left
-34 groups on the 5.0 placement, under the 36 required.
+A pitch of 225 um left 34 groups on the placement of the record run on
+``c5935d9``, under the 36 required.
 
 The groups are made in the placement stage after the scan chains are
 stitched, under the name prefix ``spare_``, legalized and then fixed, so

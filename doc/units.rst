@@ -97,13 +97,18 @@ reset_late          in   1       the core reset delayed one cycle; the drop coun
                                  the second
 drop_mod4           out  2       dropped bursts, counted modulo 4
 receiving           out  1       a burst is in mid-transfer
+finishing           out  1       a legal burst has ended and its bank is not yet
+                                 marked full (two cycles after ``tlast``)
 ==================  ===  ======  ===================================================
 
 Banks are filled strictly in turn, bank 0 first after reset. A dropped
 burst leaves the fill pointer where it was. ``s_axis_tready`` is 1 when the
 bank at the fill pointer is not full, or while the stream discards after a
 reset. ``eq_control`` keeps its own pointer and takes the banks in the same
-order.
+order. A bank is marked full two cycles after its ``tlast``, when the last
+sample has reached the buffer, so the read of the equalizer cannot overtake
+it. ``STATUS`` counts the bank in ``banks_full`` from the ``tlast`` on,
+through ``finishing``.
 
 ``correlator``
 --------------
