@@ -82,6 +82,23 @@ run() {
   fi
 }
 
+# xfail LABEL BUILD FAIL_REGEX PLUSARGS...
+# A bad case passes only when the bench's last verdict is a failure that
+# matches FAIL_REGEX.
+xfail() {
+  local label=$1 name=$2 pattern=$3; shift 3
+  local log=$LOG/run_$label.log
+  if [ -z "${BIN[$name]:-}" ]; then
+    fail_run "$label" "build $name failed"; return
+  fi
+  timeout "$RUN_TIMEOUT" "${BIN[$name]}" "$@" > "$log" 2>&1
+  if grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 | grep -Eq "$pattern"; then
+    pass_run "$label (fails as it must)"
+  else
+    fail_run "$label" "no failing read reported, see $log"
+  fi
+}
+
 # front: reset, clock gate, memories, sample input, correlator
 build reset_sync reset_sync_tb "${KIT_FLAGS[@]}" rtl/reset_sync.sv "${CELLS[@]}" tb/unit/reset_sync_tb.sv
 run reset_sync reset_sync - '^BENCH PASS$'
@@ -174,6 +191,31 @@ run soft_out soft_out - '^PASS soft_out:'
 
 build axil_regs axil_regs_tb rtl/axil_regs.sv tb/unit/axil_regs_tb.sv
 run axil_regs axil_regs - '^PASS axil_regs$'
+
+# STATUS on the top level
+BELOW_TOP=(rtl/saic_pkg.sv rtl/qr_schedule_pkg.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_64x64.sv
+           rtl/sram_256x16.sv rtl/sbuf_ram.sv rtl/sample_in.sv rtl/correlator.sv rtl/row_builder.sv rtl/r_regfile.sv
+           rtl/qr_boundary.sv rtl/qr_rotator.sv rtl/qr_sequencer.sv rtl/back_subst.sv rtl/st_filter.sv rtl/eq_solver.sv
+           rtl/viterbi.sv rtl/soft_out.sv rtl/axil_regs.sv rtl/eq_control.sv)
+KIT_ALL=("$SRAM_256X32" "$SRAM_64X64" "$SRAM_256X16" "$SRAM_CORE" "${CELLS[@]}")
+for t in 2 1; do
+  build status_T$t status_tb -GT=$t "${KIT_FLAGS[@]}" "${BELOW_TOP[@]}" rtl/saic_eq.sv "${KIT_ALL[@]}" tb/unit/status_tb.sv
+  run status_T$t status_T$t - '^BENCH PASS$'
+done
+
+# Bad case: a copy of saic_eq that leaves the banks being finished out of
+# banks_full must fail the tlast sweep.
+BAD=$OBJ/status_finishing_bad
+mkdir -p "$BAD"
+sed "s/ + {1'b0, finishing}//" rtl/saic_eq.sv > "$BAD/saic_eq.sv"
+if cmp -s rtl/saic_eq.sv "$BAD/saic_eq.sv"; then
+  echo "no finishing term found in the banks_full count of rtl/saic_eq.sv"
+  fail_run status_finishing_bad "the bad copy equals rtl/saic_eq.sv"
+else
+  build status_finishing_bad status_tb "${KIT_FLAGS[@]}" "${BELOW_TOP[@]}" "$BAD/saic_eq.sv" "${KIT_ALL[@]}" \
+    tb/unit/status_tb.sv
+  xfail status_finishing_bad status_finishing_bad '^BENCH FAIL [0-9]+ reads, first k=[-+][0-9]+ phase [01] '
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,6 +29,7 @@ module sample_in_tb;
   logic [1:0][11:0] desc_diag_load;
   logic [1:0]  drop_mod4;
   logic        receiving;
+  logic        finishing;
   logic        reset_late;
 
   logic        rd_en = 1'b0;
@@ -73,7 +74,8 @@ module sample_in_tb;
     .desc_blind_shift(desc_blind_shift),
     .desc_diag_load(desc_diag_load),
     .drop_mod4(drop_mod4),
-    .receiving(receiving)
+    .receiving(receiving),
+    .finishing(finishing)
   );
 
   // buffer 2b + p holds phase p of bank b
@@ -254,6 +256,9 @@ module sample_in_tb;
       end
       if (full_due == 1 && !bank_full[full_bank]) begin
         fail($sformatf("bank %0d not full after its tlast", full_bank));
+      end
+      if (finishing !== (full_due == 3 || full_due == 2)) begin
+        fail($sformatf("finishing %b with the bank due full in %0d edges", finishing, full_due));
       end
     end else if (edge_count >= 3 && s_axis_tready !== 1'b0) begin
       // the functional reset needs up to three edges after power-up
