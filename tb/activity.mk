@@ -62,11 +62,12 @@ $(call activity_run,$(1),$(1)/design.f)
 $(call activity_check,$(1),--expect-fail $(3))
 endef
 
-# Mutants of the sign-off's draw of 4.0 that change power alone and survive
-# the testbench: 94, the read flag of the correlation store's wrapper set on
-# a write as well, 110, that flag stuck at 1, and 26, the valid bit of the
+# Mutants of the sign-off's draw that change power alone and survive the
+# testbench: 94, the read flag of the correlation store's wrapper set on a
+# write as well, 110, that flag stuck at 1, 26, the valid bit of the
 # correlator's squaring pipeline stuck at 1 where its second stage is
-# written. This bench is their test.
+# written, and 2, the gate of the correlator's lag 2 held open. This bench
+# is their test.
 gate-activity-mutants:
 	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/94,--module sram_64x64 \
 	    --replace 'read_issued <= req & ~we;' 'read_issued <= ~we;',u_xcorr_ram.u_read_gate)
@@ -75,3 +76,5 @@ gate-activity-mutants:
 	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/26,--module correlator \
 	    --replace 'square_delay[1] <= square_delay[0];' 'square_delay[1] <= square_delay[0] | 4;',\
 	    u_correlator.u_operand_gate$(comma)u_correlator.u_product_gate$(comma)u_correlator.u_energy_gate)
+	@$(call activity_bad,$(ACTIVITY_BUILD)/$@/2,--module correlator --gate u_gate --occurrence 1 \
+	    --enable "(j == 2) ? 1'b1 : term_lag[j].add",u_correlator.g_lag[2].u_gate)
