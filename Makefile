@@ -144,14 +144,30 @@ signoff-density:
 	echo "$${verdict:-no verdict, see $(DENSITY_OUT).log}"; \
 	grep -qE '^(OPEN|PASS) +drc ' $(DENSITY_OUT).log && ! grep -qE '^(FAIL|ERROR) ' $(DENSITY_OUT).log
 
+# The slot reference builds beside the layout, and the two grades and the
+# density configuration sign off side by side, each with a share of the
+# cores; each step's output is kept in build/signoff/steps/ and printed in
+# order once the step's group ends.
+SIGNOFF_SIDE_JOBS := 5
+SIGNOFF_SIDE_STEPS := signoff-run-156 signoff-run-143 signoff-density
+SIGNOFF_AFTER_STEPS := views $(OWN_CHECKS) power-classes-143 area-account timing-classes
+
 signoff:
-	rm -rf build/synth build/flow build/equiv build/sims
-	$(MAKE) --no-print-directory layout layout-picture power-sources slot-reference
-	@passed=0; failed=0; \
-	for step in signoff-run-156 signoff-run-143 signoff-density views $(OWN_CHECKS) power-classes-143 \
-	    area-account timing-classes; do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step SIGNOFF_OUT=$(SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	rm -rf build/synth build/flow build/equiv build/sims build/signoff/steps
+	@mkdir -p build/signoff/steps; \
+	$(MAKE) --no-print-directory slot-reference > build/signoff/steps/slot-reference.log 2>&1 & reference=$$!; \
+	$(MAKE) --no-print-directory layout layout-picture power-sources; layout=$$?; \
+	wait $$reference; built=$$?; \
+	echo "== slot-reference"; cat build/signoff/steps/slot-reference.log; \
+	test $$layout -eq 0 && test $$built -eq 0
+	@run_step() { if $(MAKE) --no-print-directory $$1 SIGNOFF_OUT=$(SIGNOFF_OUT) $$2 > build/signoff/steps/$$1.log 2>&1; \
+	    then echo pass > build/signoff/steps/$$1.result; else echo fail > build/signoff/steps/$$1.result; fi; }; \
+	for step in $(SIGNOFF_SIDE_STEPS); do run_step $$step SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) & done; wait; \
+	for step in $(SIGNOFF_AFTER_STEPS); do run_step $$step; done; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_SIDE_STEPS) $(SIGNOFF_AFTER_STEPS); do \
+	    echo "== $$step"; cat build/signoff/steps/$$step.log; \
+	    if [ "$$(cat build/signoff/steps/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
