@@ -11,9 +11,10 @@ Pins).
 
 These notes describe release 5.0, one layout of the block for the chip
 slot of 4.0 in two speed grades: 156 MHz and 143 MHz (specification,
-section Speed grades). Its function at the ports is that of release 4.0,
-bit for bit, and every port keeps its cycle. The RTL is 4.0's. The layout
-is rebuilt from synthesis against the 156 MHz constraints; its ports,
+section Speed grades). Its function at the ports is that of release 4.0
+but for ``STATUS``, which counts a burst in ``banks_full`` from the core
+edge that takes its ``tlast`` (interface, section Registers), and every
+port keeps its cycle. The layout is rebuilt from synthesis against the 156 MHz constraints; its ports,
 outline, pins and pin order are those of 4.0, and the sign-off command's
 ``frozen`` check holds them against the routed 4.0 layout. The SRAMs stand
 where they stood. The spare cells, scan chains, clock trees and every
@@ -24,7 +25,7 @@ Release 4.0 stays the 143 MHz release; 5.0 is the part for a modem clocked
 at 156 MHz, and is signed off at 143 MHz as well.
 
 The figures come from the 5.0 record run, ``make signoff
-SIGNOFF_FLAGS=--record`` on commit ``c5935d9`` from a clean checkout
+SIGNOFF_FLAGS=--record`` on commit ``680cd4c`` from a clean checkout
 (sign-off folders ``build/signoff/saic_eq_156`` and
 ``build/signoff/saic_eq``), unless another run is named.
 
@@ -53,8 +54,8 @@ these figures:
 =========  ===================  =====================  ===================
 clock      slow, 1.08 V, 125 C  typical, 1.20 V, 25 C  fast, 1.32 V, -40 C
 =========  ===================  =====================  ===================
-core_clk   1.684 ns             1.070 ns               0.721 ns
-axi_clk    1.706 ns             1.068 ns               0.723 ns
+core_clk   1.600 ns             1.006 ns               0.670 ns
+axi_clk    1.586 ns             0.996 ns               0.676 ns
 =========  ===================  =====================  ===================
 
 Most registers on ``core_clk`` hang one clock gate below the tree, and
@@ -62,7 +63,7 @@ the means are taken at the registers' clock pins, behind their gates. The
 figures are the register means of the sign-off's port skew check in the
 5.0 record run (the same at both grades, since the tree does not depend on
 the period). The port registers lie within 0.059 ns of the mean in
-function, and within 0.098 ns in shift, where ``scan_en`` makes every
+function, and within 0.078 ns in shift, where ``scan_en`` makes every
 register a port register (slow corner). The trees of 4.0 had means of
 1.695 and 0.723 ns for ``core_clk`` at the slow and fast corners, so a
 chip tree balanced to 4.0 must be balanced again to the figures above.
@@ -162,9 +163,10 @@ taken as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF.
 Another driver or load must be checked against the block's timing models
 (section Views). The sign-off holds every port path to its budget at
 every corner and in both modes. In the 5.0 record run the outputs have at
-least +0.772 ns of setup slack at 156 MHz and +1.355 ns at 143 MHz
-(``s_axis_tready``, slow corner) and +0.164 ns of hold slack (``irq``,
-fast corner), against +1.137 ns and +0.151 ns in 4.0. In function ``test_mode``,
+least +0.888 ns of setup slack at 156 MHz and +1.471 ns at 143 MHz
+(``s_axis_tready``, slow corner) and +0.156 ns of hold slack
+(``s_axil_rdata[19]``, fast corner), against +1.137 ns and +0.151 ns in
+4.0. In function ``test_mode``,
 ``scan_en`` and ``scan_in`` are held at 0 and have no budget. The reset
 pins have none either (section Resets).
 
@@ -185,29 +187,29 @@ net, and must be joined to them by TopVia2 at every crossing. The block's
 static IR analysis places them at y = 75 + 150 k um for ``VDD`` and
 y = 150 k um for ``VSS``, which gives 210 crossings for ``VDD`` and 198
 for ``VSS``, and feeds the grid only there. At the typical corner at
-156 MHz the block draws about 18.7 mA (22.46 mW over 1.20 V), so a
-crossing carries about 0.089 mA on average on ``VDD`` (over 210) and
-0.095 mA on ``VSS`` (over 198), against 10 mA for one TopVia2 cut.
+156 MHz the block draws about 19.2 mA (23.02 mW over 1.20 V), so a
+crossing carries about 0.091 mA on average on ``VDD`` (over 210) and
+0.097 mA on ``VSS`` (over 198), against 10 mA for one TopVia2 cut.
 TopMetal2 over the block belongs to the chip, and the notch belongs to the
 receive ADC.
 
 The block's own limit is a static drop of 2% per rail, from the crossings
 to the cells (specification, section Floorplan). The worst drop found is
-0.091% on ``VDD`` (1.09 mV) and 0.047% on ``VSS`` (0.56 mV) at 156 MHz,
-and 0.083% and 0.043% at 143 MHz, static and with ideal supplies at those
+0.096% on ``VDD`` (1.16 mV) and 0.043% on ``VSS`` (0.52 mV) at 156 MHz,
+and 0.088% and 0.040% at 143 MHz, static and with ideal supplies at those
 crossings (4.0: 0.184% and 0.036%). The drop of the chip's grid up to the
 crossings adds to the block's, so the chip's budget must hold both. We ask
 for a share of 0.3% per rail for the block, as for 4.0. The worst ``VDD``
-point lies at (1269, 968) um, in the strip west of the notch that only the
-TopMetal1 ``VDD`` strap at x = 1,201.9 um feeds from above y = 802 um
-(runs, record Timing at 156 MHz).
+point lies at (16, 1104) um, a hold buffer at the west edge, west of the
+first TopMetal1 ``VDD`` strap at x = 67.88 um, and the worst ``VSS`` point
+at (1219, 1047) um, a clock buffer in the strip west of the notch.
 
-The workload draws 22.46 mW at 156 MHz and 20.59 mW at 143 MHz at the
+The workload draws 23.02 mW at 156 MHz and 21.10 mW at 143 MHz at the
 typical corner (1.20 V, 25 C), with both clocks at the grade's periods
-(4.0: 21.60 mW at 143 MHz). At 156 MHz the clock tree takes 5.20 mW, the
-clock gates 0.76 mW, the registers 10.77 mW, the logic 5.63 mW and the
-SRAMs 0.09 mW, and leakage is 0.037 mW of the total (record Timing at 156
-MHz). Because most registers take the clock only while their unit is
+(4.0: 21.60 mW at 143 MHz). At 156 MHz the clock tree takes 5.68 mW, the
+clock gates 0.75 mW, the registers 10.78 mW, the logic 5.70 mW and the
+SRAMs 0.09 mW, and leakage is 0.038 mW of the total (``make
+power-classes`` in the record run). Because most registers take the clock only while their unit is
 busy, the current follows the phases of a burst, and the figures here are
 averages over the workload. The activity comes from the testbench's
 sustained run (``workload``) on the layout's netlist without cell delays,
@@ -282,8 +284,8 @@ themselves are covered by no test of the block.
 Spare cells
 -----------
 
-The block holds 38 spare groups for metal-only changes after tape-out, 684
-cells of 10,411 um2 in all, spread over the standard-cell area of the L
+The block holds 37 spare groups for metal-only changes after tape-out, 666
+cells of 10,137 um2 in all, spread over the standard-cell area of the L
 with the arm beside the notch (specification, section Spare cells). Each
 group has two scan flops with reset (``sg13g2_sdfrbpq_1``) and one each of
 ``xor2``, ``nor2b``, ``a21o``, ``a21oi``, ``or2``, ``and2``, ``o21ai``,
@@ -317,8 +319,8 @@ the notch holds the receive ADC and the chip's fill, and TopMetal2 is the
 chip's, so the chip's density run judges those windows and that rule.
 The project's own check (``make density``) measures every window of the
 kit's rules over its part inside the L, with the kit's limits. In the 5.0
-record run every window lay between 32.9% and 56.5% on every layer, and
-Activ stood at 35.97% over the L against its global minimum of 35%. TopMetal2 is 0% in the block.
+record run every window lay between 33.1% and 56.4% on every layer, and
+Activ stood at 36.04% over the L against its global minimum of 35%. TopMetal2 is 0% in the block.
 
 Known weaknesses
 ----------------
@@ -335,8 +337,13 @@ Known weaknesses
 * Release 3.0 only: a request that a master raises just before the first
   ``axi_clk`` edge of an AXI reset, and holds, is taken at the next edge
   while the registers are in reset and is never answered, so a master that
-  is not reset with the block hangs (design review G1). Releases 3.1 and
-  4.0 gate the readies with the reset.
+  is not reset with the block hangs (design review G1). Release 3.1 and
+  later gate the readies with the reset.
+* Release 4.0 and earlier: a ``STATUS`` read taken two or three
+  ``axi_clk`` edges after the core edge that takes a burst's ``tlast``
+  shows that burst in no field (0x00 with the block otherwise idle), so a
+  driver that polls ``STATUS`` for 0 before it stops the clocks or resets
+  the core can lose the burst. Release 5.0 counts it in ``banks_full``.
 * The netlist simulations run without cell delays, so hold in the scan
   chains rests on static timing alone.
 

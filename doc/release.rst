@@ -11,18 +11,21 @@ Release 5.0
 Release 5.0 is a 156 MHz speed grade of the block for the same chip slot
 (specification, section Speed grades): one layout, signed off at 156 MHz
 by the locked limits of that grade and at 143 MHz by the mission's limits.
-Its function is that of 4.0, bit for bit, and every port keeps its cycle;
-the RTL is 4.0's (``611e9f4``), unchanged. Ports, outline, pins and pin
+Its function is that of 4.0 but for ``STATUS``, which counts a burst in
+``banks_full`` from the core edge that takes its ``tlast`` (interface,
+section Registers), where 4.0 shows it in no field for two core cycles.
+Every port keeps its cycle. Ports, outline, pins and pin
 order are those of 4.0, held by the sign-off command's ``frozen`` check
 against the routed 4.0 layout, which ``make slot-reference`` builds from
 ``9a20b85``. The netlist is synthesized and laid out against the 156 MHz
 constraints. Release 4.0 stays the 143 MHz release of the handset platform
 that it was made for; 5.0 is the 156 MHz part.
 
-The layout closed both grades without an RTL change or an added cycle, so
-the 5.0 RTL freeze is the 4.0 RTL, ``611e9f4``, and ``burst_cycles`` stays
-15,746 against the budget of 18,000. A later change to the RTL must name
-its reason, which is a report, a review finding or a failing test.
+The layout closed both grades without an RTL change for timing or an
+added cycle. The one RTL change is the ``STATUS`` fix, and the 5.0 RTL is
+frozen at ``680cd4c``; ``burst_cycles`` stays 15,746 against the budget
+of 18,000. A later change to the RTL must name its reason, which is a
+report, a review finding or a failing test.
 
 Contents
 ~~~~~~~~
@@ -40,7 +43,7 @@ Contents
   nothing else changed.
 * Layout settings: high effort in every stage, spare slack given back as
   area in placement and setup repair (setup repairs without a utilization
-  cap), and a spare pitch of 220 um (38 groups, 44 in 4.0); four layout
+  cap), and a spare pitch of 220 um (37 groups, 44 in 4.0); four layout
   threads. Eleven trial layouts chose them (record Timing at 156 MHz).
 * ``make timing-classes``, which groups the failing endpoints of a layout
   by unit and by cause, with its bad case; ``make area-account``, the
@@ -52,33 +55,41 @@ Contents
 * Review findings N1 to N5 from the review of the 5.0 plan, the
   specification's section Speed grades, and the records of the count at
   6.410 ns before and after.
+* ``sample_in``'s ``finishing`` output in the ``banks_full`` count of
+  ``STATUS``, the unit bench ``status_tb`` that reads ``STATUS`` at every
+  ``axi_clk`` edge around a ``tlast`` and across the end of processing,
+  with its bad case, and the record STATUS at the tlast.
+* ``make signoff`` builds the slot reference beside the layout and signs
+  off both grades and the density configuration side by side.
 
 What was run
 ~~~~~~~~~~~~
 
-The record run, ``make signoff SIGNOFF_FLAGS=--record`` on ``c5935d9``
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` on ``680cd4c``
 from a clean checkout and an empty build folder, rebuilt synthesis,
 layout, fill, GDS and views from the committed files, built the routed
 4.0 layout from ``9a20b85`` for the ``frozen`` check, and ran every check
 of the sign-off command on both configurations, the kit's density rules in
 their own configuration and every own check with its bad case. It gave
 ``SIGNOFF PASS`` for ``saic_eq_156`` (30 checks, the record written) with
-setup +0.110 ns, hold +0.114 ns and ``power_mw`` 22.46 mW against the goal
-of 26.5, and ``SIGNOFF PASS`` for ``saic_eq`` (30 checks) with setup +0.693 ns, hold +0.114 ns and
-20.59 mW against the goal of 24.0 (record Timing at 156 MHz). All 34
-steps of ``make signoff`` passed: the density configuration stayed open on
-the seven rules of ``signoff/pending`` alone, as in 4.0, and every own
-check passed with its bad case. The failing endpoints by class
-(``runs/timing_classes_5p0_at_156.rst``) are none at either corner. A
-first record run on ``b5331b9`` was stopped after its 156 MHz sign-off had
-failed the ``electrical`` check on one SRAM input's slew, which the ECO
-stage of ``c5935d9`` mends.
+setup +0.099 ns, hold +0.096 ns and ``power_mw`` 23.02 mW against the goal
+of 26.5, and ``SIGNOFF PASS`` for ``saic_eq`` (30 checks) with setup
++0.682 ns, hold +0.096 ns and 21.10 mW against the goal of 24.0 (record
+STATUS at the tlast). All 34 steps of ``make signoff`` passed: the
+density configuration stayed open on the seven rules of
+``signoff/pending`` alone, as in 4.0, and every own check passed with its
+bad case. The failing endpoints by class
+(``runs/timing_classes_5p0_at_156.rst``) are none at either corner.
 
-No release run has been made on 5.0, so 5.0 is recorded and not released,
-and 4.0 stays the released design. CI (``make ci``) passed 17 of 17 steps
-with an empty HOME in 1,128 s on ``b5331b9`` and in 1,345 s on
-``dd6ee6f``, over its 20 minutes, with the steps in one lane; in two lanes
-it passed 17 of 17 in 734 s on ``a5e078f``.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``ceafb32``, which adds the record's figures to ``680cd4c``,
+has not completed, so 5.0 is recorded and not released, and 4.0 stays the
+released design.
+
+The layout of the record run on ``c5935d9`` (RTL of 4.0) was signed off
+at both grades in the same way, with setup +0.110 ns at 156 MHz, and was
+never released; it carries 4.0's ``STATUS`` gap (record Timing at 156
+MHz).
 
 Release 4.0
 -----------

@@ -659,10 +659,11 @@ and the ports' driving cells and loads are the same nanoseconds at both
 grades, so the stream ports lose the 0.583 ns by which the period shrinks;
 no exception is added. The ``shift`` mode is the same at both grades.
 
-The function is that of release 4.0, bit for bit, and every port keeps its
-cycle. A burst takes the same 15,746 core cycles at both grades, that is
-110.1 us at 143 MHz and 100.9 us at 156 MHz, against the budget of 18,000
-cycles. One netlist serves both grades: it is synthesized and laid out
+The function is that of release 4.0 but for ``STATUS``, which counts a
+burst in ``banks_full`` from the core edge that takes its ``tlast``
+(interface, section Registers), and every port keeps its cycle. A burst
+takes the same 15,746 core cycles at both grades, that is 110.1 us at 143
+MHz and 100.9 us at 156 MHz, against the budget of 18,000 cycles. One netlist serves both grades: it is synthesized and laid out
 against the 156 MHz constraints and signed off at both periods.
 
 Events between the clocks
@@ -1155,7 +1156,7 @@ Spare cells
 
 A change after tape-out that needs only a few gates is made in the metal
 layers, with spare cells that stand in the layout from the start. The
-block has 38 spare groups spread over the standard-cell area of the L, the
+block has 37 spare groups spread over the standard-cell area of the L, the
 arm beside the notch included. A group holds the kinds of cell that the
 2.1 change needed: two scan flops with reset and one each of XOR2, NOR2B,
 A21O, A21OI, OR2, AND2, O21AI, NAND2, NOR2, MUX2 and an inverter, 13 cells
@@ -1171,15 +1172,15 @@ more to timing than spares beyond the 36 required, so the groups stand on
 every other point of a square grid of 220 um (a checkerboard). Every point
 of the core is then within 220 um of Manhattan distance of a group, and a
 register that a macro or the notch leaves farther away gets a group of its
-own near it. The grid gives 29 groups and the registers nine more:
+own near it. The grid gives 29 groups and the registers eight more:
 
 =================================  ============================
 quantity                           layout
 =================================  ============================
-groups                             38 (at least 36 required)
-cells, spare gates and flops       684, 494 without tie cells
-share of the placed cells          1.2%, 0.9% without tie cells
-area                               10,411 um2, 0.43 points
+groups                             37 (at least 36 required)
+cells, spare gates and flops       666, 481 without tie cells
+share of the placed cells          1.2%, 0.8% without tie cells
+area                               10,137 um2, 0.42 points
 farthest register from a group     222 um (at most 250 allowed)
 =================================  ============================
 

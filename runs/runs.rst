@@ -89,12 +89,18 @@ release 4.0, make signoff on 9a20b85      sign-off    +0.157     0         +0.10
 5.0 e11 with SRAM slew ECO (trial)        ECO, fill   +0.159     0         +0.116/+0.354   0         n/a    980,618     56,323
 5.0 record, make signoff on b5331b9       sign-off    +0.110     0         +0.114/n/a      0         n/a    980,527     56,313
 5.0 record, make signoff on c5935d9       sign-off    +0.110     0         +0.114/+0.350   0         0      980,618     56,323
+5.0 STATUS fix, record on 680cd4c         placement   +0.146     0         +0.100/+0.188   n/a       n/a    947,360     53,056
+5.0 STATUS fix, record on 680cd4c         CTS         +0.175     0         +0.100/+0.242   n/a       n/a    978,673     55,614
+5.0 STATUS fix, record on 680cd4c         global rt   +0.168     0         +0.100/+0.190   0         n/a    980,420     55,812
+5.0 STATUS fix, record on 680cd4c         route       +0.145     0         +0.067/+0.198   0         n/a    980,442     55,816
+5.0 STATUS fix, record on 680cd4c         ECO, fill   +0.145     0         +0.105/+0.322   0         n/a    987,638     56,787
+5.0 STATUS fix, record on 680cd4c         sign-off    +0.099     0         +0.096/+0.299   0         0      987,638     56,787
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's
 extraction after routing. In the 2.0 rows, global routing left 3 gcell
 edges over the adjusted capacity, each with free tracks, which counts as no
-overflow. Sign-off rows, and the route and ECO row of commit
+overflow, and 9 such edges in the global route on 680cd4c. Sign-off rows, and the route and ECO row of commit
 ``0216b31``, are the sign-off command's, with its own extraction. DRC
 counts the KLayout deck's markers. Each run that decided something has a
 record:
@@ -140,6 +146,9 @@ Sign-off of release 4.0                  make signoff --record on de88499 from a
 Timing at 156 MHz: release 5.0           4.0 layout at 6.410 ns, trials e1 to e11, make
                                          signoff --record on b5331b9 (stopped) and
                                          c5935d9 from clean checkouts
+STATUS at the tlast: release 5.0         unit bench on the RTL of eabfa6c and 680cd4c,
+                                         make signoff --record on 680cd4c and the
+                                         release run
 =======================================  ==============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` in

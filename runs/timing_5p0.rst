@@ -8,6 +8,9 @@ This record gives the count of failing endpoints of the 4.0 layout at
 4.0, the hold buffers, power and IR drop. The figures of the 5.0 layout
 come from the record run, ``make signoff SIGNOFF_FLAGS=--record`` on
 commit ``b5331b9`` from a clean checkout, unless a trial is named.
+That layout carried the RTL of 4.0. The ``STATUS`` fix that followed
+changed the RTL, and 5.0 was laid out again with the same settings
+(record STATUS at the tlast), whose figures the documents now give.
 
 The count before any change
 ---------------------------
