@@ -159,8 +159,8 @@ is in mid-transfer. A read taken at an ``axi_clk`` edge returns ``STATUS``
 as the core stood two core edges earlier, and ``RESULT`` as it stood one
 core edge earlier. A burst counts in ``receiving`` up to its ``tlast``
 transfer and in ``banks_full`` from the core edge that takes its ``tlast``
-until its bank is released, so every read counts an accepted burst in one
-of the two. ``busy`` rises at the third core edge after the ``tlast`` of a
+until its bank is released, so every read counts an accepted burst that
+is not yet released in exactly one of the two. ``busy`` rises at the third core edge after the ``tlast`` of a
 burst that finds the equalizer idle. ``soft_regions`` counts a region from
 the write of its first soft value until its last word is taken.
 ``receiving`` is 0 while the stream discards after a core reset.
