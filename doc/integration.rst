@@ -351,7 +351,7 @@ What is not signed off
 ----------------------
 
 The verdicts of the 5.0 record run are given in Releases of ``saic_eq``,
-section Release 5.0; 5.0 has had no release run yet. The density configuration beside the
+section Release 5.0, with its release run on ``ceafb32``. The density configuration beside the
 main one stays open on the seven rules listed in ``signoff/pending``.
 These points stand outside what the main configuration judges:
 

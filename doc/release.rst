@@ -81,10 +81,17 @@ density configuration stayed open on the seven rules of
 bad case. The failing endpoints by class
 (``runs/timing_classes_5p0_at_156.rst``) are none at either corner.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of ``ceafb32``, which adds the record's figures to ``680cd4c``,
-has not completed, so 5.0 is recorded and not released, and 4.0 stays the
-released design.
+Release 5.0 is commit ``ceafb32``, which adds the record's figures to
+``680cd4c``. The release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of ``ceafb32`` and an empty build folder, gave
+``SIGNOFF PASS`` for ``saic_eq_156`` and ``saic_eq`` with the release bars
+(31 checks each, record 18 of 18: every recorded figure equal to the
+record run's), and all 34 steps of ``make signoff`` passed, the density configuration
+open on the same seven rules. Its routed DEF equals the record run's byte
+for byte, and it redrew the committed pictures byte for byte. It ran
+with the steps of ``make signoff`` side by side (commit ``7528600``) and
+took 97 minutes, against 210 for the record run with its steps one after the
+other.
 
 The layout of the record run on ``c5935d9`` (RTL of 4.0) was signed off
 at both grades in the same way, with setup +0.110 ns at 156 MHz, and was

@@ -95,6 +95,7 @@ release 4.0, make signoff on 9a20b85      sign-off    +0.157     0         +0.10
 5.0 STATUS fix, record on 680cd4c         route       +0.145     0         +0.067/+0.198   0         n/a    980,442     55,816
 5.0 STATUS fix, record on 680cd4c         ECO, fill   +0.145     0         +0.105/+0.322   0         n/a    987,638     56,787
 5.0 STATUS fix, record on 680cd4c         sign-off    +0.099     0         +0.096/+0.299   0         0      987,638     56,787
+release 5.0, make signoff on ceafb32      sign-off    +0.099     0         +0.096/+0.299   0         0      987,638     56,787
 ========================================  ==========  =========  ========  ==============  ========  =====  ==========  ======
 
 Rows at the flow's stages come from its own reports, with the router's

@@ -185,3 +185,23 @@ before, still over the 36 required.
 The power at 156 MHz rose by 0.56 mW, nearly all in the clock tree (5.68
 against 5.20 mW): the tree has 2,071 cells against 2,040.
 
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+``ceafb32`` (``680cd4c`` with the record's figures, the documents and the
+side-by-side steps of ``make signoff``) and an empty build folder gave
+``SIGNOFF PASS`` for ``saic_eq_156`` and ``saic_eq`` with the release
+bars, 31 checks each, the record 18 of 18: every recorded figure equal to
+the record run's. All 34 steps passed in 97 minutes, the density
+configuration open on the same seven rules. The routed DEF equals the
+record run's byte for byte (the GDS files differ, and were not compared
+further), the committed pictures were redrawn byte for byte, and the own
+checks gave the same lines (utilization, spares, clock gate enables, hold
+buffers, power by class, density).
+
+CI (``make ci`` through ``.ci/run`` with an empty HOME) passed 17 of 17
+steps on ``ad04000`` in 1,736 s and on ``6c67704`` in 1,901 s, each beside
+a sign-off run on the same machine, so over the 20 minutes that CI may
+take there; no CI run was made on an idle machine.
